@@ -53,7 +53,8 @@ pce_lane-cts: pce_lane-place
 pce_lane-route: pce_lane-cts
 	$(call backend_stage,route,$(BACKEND_DIR)/5_route.odb,\
 	    $(BACKEND_DIR)/5_cts.odb flow/route.tcl $(BACKEND_COMMON),\
-	    $(call backend_openroad,flow/route.tcl))
+	    ROUTE_STEP=global $(call backend_openroad,flow/route.tcl) && \
+	    ROUTE_STEP=detail $(call backend_openroad,flow/route.tcl))
 
 pce_lane-final: pce_lane-route
 	$(call backend_stage,final,$(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds,\

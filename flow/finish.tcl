@@ -15,17 +15,20 @@ set flavours [kit_flavours [db_cell_names]]
 source $platform_dir/liberty_suppressions.tcl
 foreach lib [concat [kit_libs $flavours SS] $macro_libs(SS)] { read_liberty -corner slow $lib }
 foreach lib [concat [kit_libs $flavours FF] $macro_libs(FF)] { read_liberty -corner fast $lib }
-set ::clock_tree_built 1
-read_constraints
-source $platform_dir/setRC.tcl
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-# Plain fillers only. Decap cells placed after routing can break spacing to
-# the wires over them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Plain fillers only, in every flavour used, since the placer matches each
+# gap's threshold implant. Decap cells placed after routing can break spacing
+# to the wires over them.
+set fillers {}
+foreach flavour $flavours {
+    set tag [dict get {RVT R LVT L SLVT SL} $flavour]
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -36,9 +39,17 @@ check_placement -verbose
 set failures {}
 if {![design_is_routed -verbose]} { lappend failures "nets left unrouted" }
 
-tee -variable antenna_messages -quiet {check_antennas -report_file $build_dir/reports/6_final_antennas.rpt}
-puts $antenna_messages
-if {![regexp {Found 0 net violations} $antenna_messages]} { lappend failures "antenna violations" }
+set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
+if {$antenna_nets != 0} { lappend failures "$antenna_nets nets with antenna violations" }
+
+set drc_report $build_dir/reports/5_route_drc.rpt
+if {![file exists $drc_report]} {
+    lappend failures "no router DRC report"
+} else {
+    set drc_markers [regexp -all {violation type} [exec cat $drc_report]]
+    puts "router DRC markers: $drc_markers"
+    if {$drc_markers} { lappend failures "$drc_markers router DRC markers" }
+}
 
 check_supplies
 
@@ -52,7 +63,13 @@ write_verilog $build_dir/6_final.v
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
+# The extracted parasitics reach the timer only through a SPEF, and are read
+# ahead of the SDC, whose port budgets count from the mean register arrival.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_constraints
 set report_file $build_dir/reports/6_final.rpt
 report_stage 6_final 0
 set report [open $report_file a]

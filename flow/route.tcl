@@ -9,7 +9,12 @@ source [file dirname [info script]]/common.tcl
 # Load, slow and fast corners
 # ----------------------------------------------------------------------------
 
-read_db $build_dir/5_cts.odb
+# Global routing with its repairs and detailed routing run in separate
+# sessions, so that detailed routing can be started again from the saved
+# global route.
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+
+read_db $build_dir/[expr {$step eq "global" ? "5_cts" : "5_1_global_route"}].odb
 define_corners slow fast
 set flavours [kit_flavours [db_cell_names]]
 source $platform_dir/liberty_suppressions.tcl
@@ -20,6 +25,48 @@ read_constraints
 set_flow_dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# SRAM pins on the M4 tracks
+# ----------------------------------------------------------------------------
+
+# The floorplan leaves the SRAMs 6 and 12 nm off the M4 track grid, so that
+# every pin of their west edge lies between two tracks and the detailed
+# router finds no path to them (DRT-0255). Each SRAM is moved down onto the
+# grid, and the supply vias on its M4 rails move with it.
+set block [ord::get_db_block]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_pitch
+foreach sram [get_macros $sram_master] {
+    set pin_shape [lindex [[lindex [[[$sram findITerm clk] getMTerm] getMPins] 0] getGeometry] 0]
+    lassign [$sram getLocation] sram_x sram_y
+    set pin_y [expr {$sram_y + ([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+    set off [expr {($pin_y - $track_origin) % $track_pitch}]
+    if {!$off} continue
+    set shift [expr {$off <= $track_pitch / 2 ? -$off : $track_pitch - $off}]
+
+    set box [$sram getBBox]
+    set moved 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+                if {![string match VIA45* [[$shape getBlockVia] getName]]} continue
+                if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax] || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+                lassign [$shape getViaXY] via_x via_y
+                set via [$shape getBlockVia]
+                set type [$shape getWireShapeType]
+                odb::dbSBox_destroy $shape
+                odb::dbSBox_create $swire $via $via_x [expr {$via_y + $shift}] $type
+                incr moved
+            }
+        }
+    }
+    set status [$sram getPlacementStatus]
+    $sram setPlacementStatus PLACED
+    $sram setLocation $sram_x [expr {$sram_y + $shift}]
+    $sram setPlacementStatus $status
+    puts "[$sram getName] moved by $shift dbu onto the M4 tracks, with $moved supply vias"
+}
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -34,56 +81,75 @@ global_route \
     -congestion_report_file $build_dir/reports/5_route_congestion.rpt \
     -verbose
 
-# ----------------------------------------------------------------------------
-# Repair on routed parasitics
-# ----------------------------------------------------------------------------
+if {$step eq "global"} {
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+    # ------------------------------------------------------------------------
+    # Repair on routed parasitics
+    # ------------------------------------------------------------------------
 
-# Reconvergence pessimism removal stalls repair_timing, as after the tree,
-# so it is off while the repairs run and the clock paths are left underated.
-# The margins stand in for the OCV of the unshared clock paths, which cost
-# 26 ps of setup and 12 ps of hold after the tree.
-global_route -start_incremental
-repair_design
-sta::set_crpr_enabled 0
-foreach side {-early -late} {
-    set_timing_derate $side -clock -cell_delay 1.0
-    set_timing_derate $side -clock -net_delay 1.0
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+
+    # Reconvergence pessimism removal stalls repair_timing, as after the tree,
+    # so it is off while the repairs run and the clock paths are left underated.
+    # The margins stand in for the OCV of the unshared clock paths, which cost
+    # 26 ps of setup and 14 ps of hold after the tree.
+    global_route -start_incremental
+    repair_design
+    sta::set_crpr_enabled 0
+    foreach side {-early -late} {
+        set_timing_derate $side -clock -cell_delay 1.0
+        set_timing_derate $side -clock -net_delay 1.0
+    }
+    repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
+
+    # The HB delay cells give more hold delay for their area than BUFx2. The
+    # flow's list bars them with the weak *xp* cells, so they are offered here.
+    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    repair_timing -hold -hold_margin 12 -max_utilization $max_repair_utilization -verbose
+    set_flow_dont_use
+
+    set_timing_derate -early -clock -cell_delay 0.95
+    set_timing_derate -early -clock -net_delay  0.95
+    set_timing_derate -late  -clock -cell_delay 1.05
+    set_timing_derate -late  -clock -net_delay  1.05
+    sta::set_crpr_enabled 1
+    detailed_placement
+    global_route -end_incremental \
+        -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
+    estimate_parasitics -global_routing
+
+    # With the derates back, the slow corner was 63 ps short. A second setup
+    # pass keeps them and leaves only reconvergence pessimism removal off,
+    # so it errs on the safe side. Its nets are routed again by the next
+    # step, because an incremental route of them overflowed (GRT-0116).
+    sta::set_crpr_enabled 0
+    repair_timing -setup -repair_tns 100 -max_utilization $max_repair_utilization -verbose
+    sta::set_crpr_enabled 1
+    detailed_placement
+
+    set report [open $build_dir/reports/5_route_global.rpt w]
+    foreach corner {slow fast} {
+        puts $report [format "%-5s setup WNS  %8.1f ps" $corner [sta::worst_slack -corner $corner -max]]
+        puts $report [format "%-5s setup TNS  %8.1f ps" $corner [sta::total_negative_slack -corner $corner -max]]
+        puts $report [format "%-5s hold WNS   %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+        puts $report [format "%-5s hold TNS   %8.1f ps" $corner [sta::total_negative_slack -corner $corner -min]]
+    }
+    close $report
+    puts [exec cat $build_dir/reports/5_route_global.rpt]
+
+    # ------------------------------------------------------------------------
+    # Antennas
+    # ------------------------------------------------------------------------
+
+    # The technology LEF has no antenna rules and the kit no diode cell, so this
+    # check can only confirm that nothing is found.
+    check_antennas -report_file $build_dir/reports/5_route_antennas_global.rpt
+
+    save_stage 5_1_global_route
+    exit
 }
-repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
-repair_timing -hold -hold_margin 15 -max_utilization $max_repair_utilization -verbose
-set_timing_derate -early -clock -cell_delay 0.95
-set_timing_derate -early -clock -net_delay  0.95
-set_timing_derate -late  -clock -cell_delay 1.05
-set_timing_derate -late  -clock -net_delay  1.05
-sta::set_crpr_enabled 1
-detailed_placement
-global_route -end_incremental \
-    -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
-estimate_parasitics -global_routing
-
-set report [open $build_dir/reports/5_route_global.rpt w]
-foreach corner {slow fast} {
-    puts $report [format "%-5s setup WNS  %8.1f ps" $corner [sta::worst_slack -corner $corner -max]]
-    puts $report [format "%-5s setup TNS  %8.1f ps" $corner [sta::total_negative_slack -corner $corner -max]]
-    puts $report [format "%-5s hold WNS   %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
-    puts $report [format "%-5s hold TNS   %8.1f ps" $corner [sta::total_negative_slack -corner $corner -min]]
-}
-close $report
-puts [exec cat $build_dir/reports/5_route_global.rpt]
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# The technology LEF has no antenna rules and the kit no diode cell, so this
-# check can only confirm that nothing is found.
-check_antennas -report_file $build_dir/reports/5_route_antennas_global.rpt
-
-save_stage 5_1_global_route
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -92,8 +158,6 @@ save_stage 5_1_global_route
 detailed_route \
     -output_drc $build_dir/reports/5_route_drc.rpt \
     -output_maze $build_dir/reports/5_route_maze.log \
-    -bottom_routing_layer $min_route_layer \
-    -top_routing_layer $max_route_layer \
     -save_guide_updates \
     -verbose 1
 

@@ -20,13 +20,18 @@ file mkdir $views
 read_db $build_dir/6_final.odb
 read_views [kit_flavours [db_cell_names]] $corner 0
 
+# The extracted parasitics reach the timer only through a SPEF, and are read
+# ahead of the SDC, whose port budgets count from the mean register arrival.
+# The kit has one set of RC rules, so every corner writes the same SPEF.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/pce_lane_$role.spef
+read_spef $views/pce_lane_$role.spef
+
 # write_timing_model adds the clock driver's delay to every arc, so the
 # model is written from the SDC without a driving cell on the clock port.
 set ::timing_view      1
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Views
@@ -37,6 +42,6 @@ write_timing_model -library_name pce_lane_$role -cell_name pce_lane $views/pce_l
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/pce_lane.lef
     write_verilog $views/pce_lane.v
-    write_spef $views/pce_lane.spef
+    file copy -force $views/pce_lane_$role.spef $views/pce_lane.spef
     write_sdc -no_timestamp $views/pce_lane.sdc
 }

@@ -26,11 +26,12 @@ if {[catch {
     # tree alone, from its clock pin.
     read_db $database
     read_views [kit_flavours [db_cell_names]] SS 0
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/reports/clock_report.spef
+    read_spef $build_dir/reports/clock_report.spef
     set ::timing_view      1
     set ::clock_tree_built 1
     read_constraints
-    source $platform_dir/setRC.tcl
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     sta::worst_slack_cmd max
 
     # ------------------------------------------------------------------------
