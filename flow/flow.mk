@@ -90,7 +90,7 @@ pce_lane-place: pce_lane-legal
 
 # Abstract and one timing view a corner, each corner in its own session.
 pce_lane-views: pce_lane-place
-	$(call stage,pce_lane,views/pce_lane.lef,build/pce_lane/4_place.odb $(LANE_SETTINGS) $(LANE_SDC) flow/lane_views.tcl,\
+	$(call stage,pce_lane,views_place/pce_lane.lef,build/pce_lane/4_place.odb $(LANE_SETTINGS) $(LANE_SDC) flow/lane_views.tcl,\
 	    VIEW_CORNER=SS $(call openroad,pce_lane,lane_views.tcl) && \
 	    VIEW_CORNER=TT $(call openroad,pce_lane,lane_views.tcl) && \
 	    VIEW_CORNER=FF $(call openroad,pce_lane,lane_views.tcl))
@@ -129,10 +129,17 @@ place-lane: pce_lane-place
 
 PCE_SETTINGS := flow/pce_settings.tcl $(STAGE_COMMON)
 PCE_SDC      := constraints/pce_func.sdc
-LANE_VIEWS   := build/pce_lane/views/pce_lane.lef build/pce_lane/views/pce_lane_slow.lib
 
-pce-synth: pce_lane-views
-	$(call stage,pce,1_synth.v,$(RTL_SOURCES) flow/pce/config.mk $(PCE_SDC) $(LANE_VIEWS),$(call orfs_synth,pce))
+# The block reads the routed lane's views. CI, which stops at placement,
+# gives the placed lane's views instead.
+LANE_VIEW_DIR    ?= build/pce_lane/views
+LANE_VIEW_TARGET ?= pce_lane-views-final
+LANE_VIEWS       := $(LANE_VIEW_DIR)/pce_lane.lef $(LANE_VIEW_DIR)/pce_lane_slow.lib
+export LANE_VIEW_DIR
+
+pce-synth: $(LANE_VIEW_TARGET)
+	$(call stage,pce,1_synth.v,$(RTL_SOURCES) flow/pce/config.mk $(PCE_SDC) $(LANE_VIEWS),\
+	    export LANE_VIEWS=$(CURDIR)/$(LANE_VIEW_DIR) && $(call orfs_synth,pce))
 
 pce-floorplan: pce-synth
 	$(call stage,pce,2_floorplan.odb,build/pce/1_synth.v $(PCE_SETTINGS) $(PCE_SDC) $(LANE_VIEWS) flow/pce_floorplan.tcl,$(call openroad,pce,pce_floorplan.tcl))

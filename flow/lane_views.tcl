@@ -6,7 +6,7 @@
 source [file dirname [info script]]/common.tcl
 
 set corner $::env(VIEW_CORNER)
-set views  $build_dir/views
+set views  $build_dir/views_place
 set role   [dict get {SS slow TT typical FF fast} $corner]
 file mkdir $views
 

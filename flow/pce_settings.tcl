@@ -7,7 +7,7 @@
 # Views
 # ----------------------------------------------------------------------------
 
-set lane_views     $project_root/build/pce_lane/views
+set lane_views     $project_root/[expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/pce_lane/views"}]
 set macro_lefs     [list $lane_views/pce_lane.lef]
 set macro_libs(SS) [list $lane_views/pce_lane_slow.lib]
 set macro_libs(TT) [list $lane_views/pce_lane_typical.lib]

@@ -6,6 +6,10 @@
 include = "signoff/pce.limits.toml"
 design  = "designs/pce.json"
 
+# The routed lane's views; CI, which stops at placement, names the placed ones.
+[vars]
+lane_views = "views"
+
 [files]
 synth = "build/pce/1_synth.v"
 odb   = "build/pce/6_final.odb"
@@ -33,9 +37,9 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "pce_lane"
-lef  = "build/pce_lane/views/pce_lane.lef"
+lef  = "build/pce_lane/$lane_views/pce_lane.lef"
 gds  = "build/pce_lane/6_final.gds"
-lib  = { slow = "build/pce_lane/views/pce_lane_slow.lib", typical = "build/pce_lane/views/pce_lane_typical.lib", fast = "build/pce_lane/views/pce_lane_fast.lib" }
+lib  = { slow = "build/pce_lane/$lane_views/pce_lane_slow.lib", typical = "build/pce_lane/$lane_views/pce_lane_typical.lib", fast = "build/pce_lane/$lane_views/pce_lane_fast.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0 }
