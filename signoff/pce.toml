@@ -9,6 +9,7 @@ design  = "designs/pce.json"
 # The routed lane's views; CI, which stops at placement, names the placed ones.
 [vars]
 lane_views = "views"
+lane_gds   = "build/pce_lane/6_final.gds"
 
 [files]
 synth = "build/pce/1_synth.v"
@@ -38,7 +39,7 @@ model = ["sim/fakeram7_64x256.v"]
 [[macro]]
 name = "pce_lane"
 lef  = "build/pce_lane/$lane_views/pce_lane.lef"
-gds  = "build/pce_lane/6_final.gds"
+gds  = "$lane_gds"
 lib  = { slow = "build/pce_lane/$lane_views/pce_lane_slow.lib", typical = "build/pce_lane/$lane_views/pce_lane_typical.lib", fast = "build/pce_lane/$lane_views/pce_lane_fast.lib" }
 
 [[inserted]]
