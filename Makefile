@@ -7,7 +7,7 @@ SHELL      := /bin/bash
 NUM_CORES  ?= 8
 export NUM_CORES
 
-.PHONY: all ci bench mutants model xcheck size scan-shift pictures signoff clean
+.PHONY: all ci bench mutants model xcheck size scan-shift pictures clean
 
 all: ci
 
@@ -61,3 +61,5 @@ clean:
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/pce_backend.mk
+-include flow/signoff.mk
