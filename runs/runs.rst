@@ -4,7 +4,8 @@ Run table
 
 Each run that decided something is listed in the following table. Timing is
 setup at the slow corner with 5% OCV and 25 ps uncertainty; before the clock
-tree the clock is ideal. Hold is at the fast corner; DRC is not reached yet.
+tree the clock is ideal. Hold is at the fast corner, and from R05 on it is
+the worst of the corners that sign-off checks.
 
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 Run    Level      Stage reached    WNS (ps)     TNS (ps)     Hold   Overflow  DRC   Area (um2)         Record
@@ -17,9 +18,10 @@ R02.b1 pce        placement        -33.5        -1,207.7     -      -         - 
 R02.b2 pce        placement        +1.5         0.0          -      -         -     -                  r02
 R03    pce        bench, mutants   -            -            -      -         -     -                  r03
 R04    pce_lane   global route     -29.1        -5,961       -5.6   0         -     8,561 (54.8%)      r04
+R05    pce_lane   sign-off         -40.0        -1,811       -16.9  0         0     8,844 (56.6%)      r05
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
-for placed lanes. The layout pictures are ``pce_lane_place.png`` and
+for lanes. The layout pictures are ``pce_lane_place.png`` and
 ``pce_place.png``, drawn by ``scripts/layout_png.py`` from the placed
 databases.

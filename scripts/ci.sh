@@ -27,8 +27,8 @@ step() {
 }
 
 # Function
-step function_pce signoff run signoff/pce.toml --only lock,design,bench,mutants --out build/signoff/ci.pce.function
-step function_lane signoff run signoff/pce_lane.toml --only lock,design,bench --out build/signoff/ci.pce_lane.function
+step function_pce signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.pce.function
+step function_lane signoff run signoff/pce_lane.toml --only lock,design,bench,coverage --out build/signoff/ci.pce_lane.function
 
 step xcheck make xcheck
 

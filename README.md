@@ -51,8 +51,15 @@ through placement with scan insertion.
 
 `signoff/pending` lists the open sign-off items found so far. The stages not
 reached yet are the clock trees, routing, GDS and hand-off views, the whole
-sign-off runs, flat timing across both levels and IR drop. RTL freeze has not
-been declared.
+sign-off runs, flat timing across both levels and IR drop.
+
+## RTL freeze
+
+The RTL is frozen from the commit that added this section. Coverage at the
+freeze is 100% of lines and 99.5% of branches for the block and 100% of
+both for the lane (R03, R05), and it runs in CI from the freeze on. A later
+change to `rtl/` needs a reason from a report, a review or a failing test,
+and its commit message names that reason.
 
 ## Layout of the repository
 
@@ -80,8 +87,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the block and
-`lock,design,bench` on the lane, the four-state check, the lane flow
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the block
+and `lock,design,bench,coverage` on the lane, the four-state check, the lane flow
 through placement with its floorplan check (and that check's failing case),
 the scan shift simulation of the placed lane, `signoff run --early` on both
 levels and the size check against the specification's estimates.
