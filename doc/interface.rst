@@ -154,6 +154,11 @@ Bits         Field     Meaning
 [0]          beat      0 for line bits [255:0], 1 for [511:256]
 ============ ========= ============================================
 
+The generation of every tracker entry is 0 after a reset and is inverted at
+each allocation of the entry. The first line in an entry after a reset
+therefore carries generation 1, and a beat that carries the generation of
+the entry's previous allocation is dropped.
+
 3.4 Completion packet (``mesh_cpl_data``)
 -----------------------------------------
 
@@ -344,9 +349,18 @@ granted first is otherwise free.
 
 The staging buffer of a lane has one port. A capture write of quadrant read
 data always takes its cycle, because the lane reserves it when it grants the
-read. A write-out read and a fill-beat write take the remaining cycles, and
-a fill beat that has waited 4 cycles makes the lane skip one write-out. None
-of this is visible at the ports except through timing.
+read. A ready write-out takes the remaining cycles before a fill beat does,
+except that a beat that has waited 4 cycles makes the lane skip write-outs
+until the beat is written.
+
+The rule can be seen at the lane's own ports (Bajada-PCE specification,
+section 6). Let a beat be taken at the lane's ``fill_valid`` in cycle *t*
+while the lane's fill queue is empty, and let the lane have a write-out
+ready and no read, capture write or retirement without a write due in each
+cycle from *t* + 1 to *t* + 5. The lane then
+gives write commands on ``quad_wr_cmd_valid`` in cycles *t* + 3 to *t* + 6
+and none in cycle *t* + 7, writes the beat in that gap, and gives the beat's
+``fill_credit`` pulse in cycle *t* + 6.
 
 5.4 Shared fill buffer
 ----------------------
@@ -415,6 +429,9 @@ effect in stages. Let edge 0 be the first edge that samples ``rst_n`` low.
 
 * Every register of the engine is in reset from edge 3.
 * Every ``_valid`` output, and every credit output, is low from cycle 4.
+* The mesh and tag outputs of cycles 1 to 3 carry no meaning, because the
+  mesh stop and the tag pipeline are reset with the engine. Quadrant
+  commands in those cycles count, as section 6.1 states.
 * A reset clears every queue, table, tracker entry, credit counter and
   configuration register. In-flight descriptors are dropped without
   completion, and quadrant read data of reads issued before the reset is

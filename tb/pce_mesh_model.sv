@@ -64,6 +64,7 @@ class pce_mesh_model;
   int            generation_chance;
   longint        beats_sent;
   longint        beats_lane [4];
+  bit [1:0]      read_lanes [$];
 
   // ==========================================================================
   // Credits given to the engine
@@ -91,6 +92,7 @@ class pce_mesh_model;
     requests.delete();
     hold_page.delete();
     old_tags.delete();
+    read_lanes.delete();
     request_gap       = 0;
     fill_delay_min    = 1;
     fill_delay_max    = 12;
@@ -214,6 +216,7 @@ class pce_mesh_model;
     else
       mrd_with_engine--;
     memory_reads++;
+    read_lanes.push_back(data[50:49]);
     mrd_due.push_back(cycle + random.range(credit_delay_min, credit_delay_max));
 
     foreach (reads[position])
@@ -411,6 +414,31 @@ class pce_mesh_model;
         if (reads[position].ready1 < target)
           reads[position].ready1 = target;
       end
+  endfunction
+
+  function void release_page(bit [34:0] page, longint target);
+    hold_page.delete(page);
+    foreach (reads[position])
+      if (reads[position].held && reads[position].address[40:6] == page) begin
+        reads[position].held   = 1'b0;
+        reads[position].ready0 = target + random.range(0, 3);
+        reads[position].ready1 = target + random.range(0, 3);
+      end
+  endfunction
+
+  // A beat of the other generation for a line whose read waits, which fails the line
+  function bit stale_beat(bit [40:0] address, longint target);
+    beat_t beat;
+    foreach (reads[position])
+      if (reads[position].address == address && reads[position].sent == 2'b00) begin
+        beat.tag   = reads[position].tag ^ 10'b10 ^ 10'(random.range(0, 1));
+        beat.data  = random.line();
+        beat.ready = target;
+        extra.push_back(beat);
+        reference.fail_line(reads[position].number);
+        return 1'b1;
+      end
+    return 1'b0;
   endfunction
 
   function int held_reads(int lane);

@@ -22,6 +22,7 @@ typedef struct {
   longint      src_cycle;
   longint      read_cycle;
   longint      last_beat_cycle;
+  longint      source_in_cycle;
   longint      write_cycle;
 } pce_line_t;
 
@@ -40,9 +41,10 @@ typedef struct {
 
 class pce_ref_model;
 
-  localparam int DESCRIPTOR = 0;
-  localparam int CONFIG     = 1;
-  localparam int MALFORMED  = 2;
+  localparam int DESCRIPTOR   = 0;
+  localparam int CONFIG       = 1;
+  localparam int MALFORMED    = 2;
+  localparam int READ_LATENCY = 3;
 
   int          errors;
   longint      cycle;
@@ -220,6 +222,7 @@ class pce_ref_model;
       line.read_cycle      = -1;
       line.write_cycle     = -1;
       line.last_beat_cycle = -1;
+      line.source_in_cycle = -1;
       lines.push_back(line);
       number = lines.size() - 1;
     end else begin
@@ -247,6 +250,7 @@ class pce_ref_model;
     lines[number].value     = err ? 512'd0 : value_of(lines[number].src);
 
     if (err) begin
+      lines[number].source_in_cycle = cycle;
       fail_line(number);
     end else if (hit) begin
       reads[key(lane, location)].push_back(number);
@@ -293,17 +297,19 @@ class pce_ref_model;
       end
   endfunction
 
-  function void drop_silent(int lane, int number);
-    for (int position = 0; position < silent[lane].size(); position++)
-      if (silent[lane][position] == number) begin
-        silent[lane].delete(position);
-        return;
-      end
+  // The edge that samples a line's source data: its read data, its last
+  // fill beat, or at once for a source error. Neither a write grant nor a
+  // retirement without a write can come before it.
+  function bit source_in_before(int number);
+    return lines[number].source_in_cycle >= 0 && lines[number].source_in_cycle < cycle;
   endfunction
 
   // An older line of the same lane that shares an address holds both the
   // read and the write of the new line until its own write is granted, or
-  // until it has retired without a write.
+  // until it has retired without a write. Commands reach the port in grant
+  // order, so a quadrant access waits for the older write on the port. A
+  // retirement is not seen at the ports, so an access behind a destination
+  // error waits at least until the edge after the older source data.
   function void check_order(int number, string access);
     int lane;
     lane = int'(lines[number].src[1:0]);
@@ -313,12 +319,40 @@ class pce_ref_model;
       if (older < number && related(older, number))
         error($sformatf("%s of %s before the write of older %s", access, describe(number), describe(older)));
     end
-    for (int position = 0; position < silent[lane].size(); position++) begin
+    check_silent(number, access);
+  endfunction
+
+  function void check_silent(int number, string access);
+    int lane;
+    int position;
+    lane     = int'(lines[number].src[1:0]);
+    position = 0;
+    while (position < silent[lane].size()) begin
       int older;
       older = silent[lane][position];
+      if (source_in_before(older)) begin
+        silent[lane].delete(position);
+        continue;
+      end
       if (older < number && related(older, number))
         error($sformatf("%s of %s before older %s retired", access, describe(number), describe(older)));
+      position++;
     end
+  endfunction
+
+  // A memory read is not ordered against the quadrant port, so it is held
+  // only to the source data of an older line that has not yet been written
+  function void check_fetch_order(int number);
+    int lane;
+    lane = int'(lines[number].src[1:0]);
+    for (int position = 0; position < writers[lane].size(); position++) begin
+      int older;
+      older = writers[lane][position];
+      if (older < number && related(older, number) && !source_in_before(older))
+        error($sformatf("memory read of %s before older %s had its source data", describe(number),
+                        describe(older)));
+    end
+    check_silent(number, "memory read");
   endfunction
 
   function bit related(int older, int newer);
@@ -354,11 +388,10 @@ class pce_ref_model;
     reads[slot].delete(place);
 
     check_order(number, "read");
-    lines[number].read_cycle = cycle;
-    lines[number].read_owed  = 1'b0;
+    lines[number].read_cycle      = cycle;
+    lines[number].source_in_cycle = cycle + READ_LATENCY;
+    lines[number].read_owed       = 1'b0;
     settle(number);
-    if (lines[number].dst_seen && lines[number].dst_err)
-      drop_silent(quadrant, number);
 
     if (cycle - lines[number].src_cycle < hit_to_read_min)
       hit_to_read_min = int'(cycle - lines[number].src_cycle);
@@ -447,6 +480,7 @@ class pce_ref_model;
     if (packet[63:57] != 7'd0)
       error($sformatf("memory read for %s has reserved bits %h", describe(number), packet[63:57]));
 
+    check_fetch_order(number);
     lines[number].fetch_owed = 1'b0;
     settle(number);
     return number;
@@ -457,9 +491,9 @@ class pce_ref_model;
       return;
     lines[number].beats_owed--;
     lines[number].last_beat_cycle = cycle;
+    if (lines[number].beats_owed == 0)
+      lines[number].source_in_cycle = cycle;
     settle(number);
-    if (lines[number].beats_owed == 0 && lines[number].dst_seen && lines[number].dst_err)
-      drop_silent(int'(lines[number].src[1:0]), number);
   endfunction
 
   // ==========================================================================

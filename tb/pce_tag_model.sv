@@ -23,8 +23,8 @@ class pce_tag_model;
   int             freed       [$];
   int             evict_chance;
   int             reuse_chance;
-  bit             evict_enable;
   longint         evictions;
+  longint         reset_commands;
 
   // ==========================================================================
   // Lookups in flight
@@ -49,6 +49,8 @@ class pce_tag_model;
   int             latency_min;
   int             latency_max;
   int             pair_gap;
+  int             dst_delay;
+  longint         source_sent;
   bit             stall;
   longint         stall_after;
   longint         response_times [$];
@@ -71,11 +73,11 @@ class pce_tag_model;
     freed.delete();
     evict_chance     = 0;
     reuse_chance     = 50;
-    evict_enable     = 1'b0;
     evictions        = 0;
     latency_min      = 1;
     latency_max      = 4;
     pair_gap         = 0;
+    dst_delay        = 0;
     stall            = 1'b0;
     src_error_chance = 0;
     dst_error_chance = 0;
@@ -83,7 +85,9 @@ class pce_tag_model;
     dst_error_at.delete();
     lookups          = 0;
     responses        = 0;
+    reset_commands   = 0;
     enter_reset();
+    clear_holds();
   endfunction
 
   function void error(string text);
@@ -92,15 +96,21 @@ class pce_tag_model;
       $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
-  // Responses to lookups issued before a reset are discarded, and holds cleared
+  // Responses to lookups issued before a reset are discarded at edge 0
   function void enter_reset();
     pending.delete();
-    holds.delete();
     response_times.delete();
     id_seen       = 1'b0;
     next_response = 0;
+    source_sent   = 0;
     stall         = 1'b0;
     stall_after   = -1;
+  endfunction
+
+  // Holds outlive the reset edge, because the lanes still send commands in
+  // cycles 1 to 3. They are cleared at edge 3.
+  function void clear_holds();
+    holds.delete();
   endfunction
 
   // ==========================================================================
@@ -160,7 +170,7 @@ class pce_tag_model;
     bit [40:0]   address;
     int          slot;
 
-    if (!evict_enable || resident.size() == 0 || !random.percent(evict_chance))
+    if (resident.size() == 0 || !random.percent(evict_chance))
       return;
     position = random.range(0, resident.size() - 1);
     address  = resident[position];
@@ -242,6 +252,8 @@ class pce_tag_model;
       return;
     if (response_times.size() != 0 && response_times[0] > target)
       return;
+    if (pending[0].kind && target < source_sent + dst_delay)
+      return;
     if (response_times.size() != 0)
       void'(response_times.pop_front());
 
@@ -262,6 +274,7 @@ class pce_tag_model;
         end
       end
       reference.source_response(lookup.number, err, hit, location);
+      source_sent = target;
     end else begin
       err = dst_error_at.exists(lookup.address) || random.percent(dst_error_chance);
       if (!err) begin

@@ -270,17 +270,28 @@ module pce_tb;
         bench_error($sformatf("an output is valid in cycle %0d after the reset edge, %0d after its release",
                               cycle - reset_edge, cycle - release_edge));
     end else if (early) begin
-      // The engine is not in reset yet, so its quadrant commands still take effect
+      // The lanes are not in reset yet, so their quadrant commands still take
+      // effect and each one must find and remove a hold
       if (powered_up)
-        for (int quadrant = 0; quadrant < 4; quadrant++)
+        for (int quadrant = 0; quadrant < 4; quadrant++) begin
+          if (quad_rd_cmd_valid[quadrant])
+            tag.access(quadrant, quad_rd_cmd[quadrant], "read");
+          if (quad_wr_cmd_valid[quadrant])
+            tag.access(quadrant, quad_wr_cmd[quadrant], "write");
+          if (quad_rd_cmd_valid[quadrant] || quad_wr_cmd_valid[quadrant])
+            tag.reset_commands++;
           void'(quad.command(quadrant, quad_rd_cmd_valid[quadrant], quad_rd_cmd[quadrant],
                              quad_wr_cmd_valid[quadrant], quad_wr_cmd[quadrant], quad_wr_data[quadrant]));
+        end
     end else begin
       observe_quadrants();
       mesh.observe(mesh_req_credit, mesh_fill_credit, mesh_mrd_valid, mesh_mrd_data, mesh_cpl_valid,
                    mesh_cpl_data);
       tag.observe(tag_lkp_valid, tag_lkp_data);
     end
+
+    if (cycle == reset_edge + 3)
+      tag.clear_holds();
   endfunction
 
   function void observe_quadrants();
@@ -312,7 +323,6 @@ module pce_tb;
     for (int quadrant = 0; quadrant < 4; quadrant++)
       next_rd_data[quadrant] = quad.read_data(quadrant, cycle + 1);
     next_scan_in = {random.next32(), random.next64()};
-    tag.evict_enable = !in_reset && cycle >= reset_edge + 4;
     tag.evict_one();
     set_cycle(cycle);
   endfunction
@@ -703,6 +713,62 @@ module pce_tb;
     tag.reuse_chance = 50;
   endtask
 
+  // Each younger line matches one older line, which waits for fills held
+  // by the mesh stop while the younger one could go at once. The older
+  // lines fill one half of the tracker entries of each lane.
+  //   kind 0  younger source is the older destination (read after write)
+  //   kind 1  younger destination is the older source (write after read)
+  //   kind 2  both destinations are the same (write after write)
+  //   kind 3  as kind 2, with younger lines that miss, so that their memory
+  //           reads wait for the source data of the older lines
+  // For the upper half a filler copy takes the lower entries first, and its
+  // fills are released once the walker stops at the younger copy.
+  task automatic entry_round(int kind, bit upper);
+    bit [34:0]  older_source;
+    bit [34:0]  older_destination;
+    bit [34:0]  younger_source;
+    bit [34:0]  younger_destination;
+    bit [34:0]  filler;
+
+    older_source      = fresh_page();
+    older_destination = fresh_page();
+    case (kind)
+      0: begin
+        younger_source      = older_destination;
+        younger_destination = fresh_page();
+      end
+      1: begin
+        younger_source      = fresh_page();
+        younger_destination = older_source;
+      end
+      default: begin
+        younger_source      = fresh_page();
+        younger_destination = older_destination;
+      end
+    endcase
+    if (kind == 1 || kind == 2)
+      preload_page(younger_source, 100);
+
+    mesh.hold_page[older_source] = 1'b1;
+    if (upper) begin
+      filler = fresh_page();
+      mesh.hold_page[filler] = 1'b1;
+      send(descriptor(filler, fresh_page()));
+    end
+    send(descriptor(older_source, older_destination));
+    send(descriptor(younger_source, younger_destination));
+    wait_held(-1, upper ? 128 : 64, 4000);
+    if (upper) begin
+      wait_walker_stall(3000);
+      check_walker_stop();
+      mesh.release_page(filler, cycle + 2);
+    end
+    wait_lookups_issued(4000);
+    wait_cycles(40);
+    mesh.release_page(older_source, cycle + 2);
+    wait_idle(6000);
+  endtask
+
   task automatic test_hazards();
     bit [34:0]  page [8];
     bit [34:0]  pool [3];
@@ -756,6 +822,14 @@ module pce_tb;
     depend_round(-2);
     depend_round(-8);
     depend_round(4);
+
+    // Every tracker entry as the older line of each hazard
+    mesh.fill_delay_min = 1;
+    mesh.fill_delay_max = 4;
+    for (int kind = 0; kind < 4; kind++) begin
+      entry_round(kind, 1'b0);
+      entry_round(kind, 1'b1);
+    end
     finish_test();
   endtask
 
@@ -763,10 +837,14 @@ module pce_tb;
   // A destination error whose read waits on a hazard
   // --------------------------------------------------------------------------
 
+  // The second copy has destination errors and reads behind the first. Two
+  // more copies match its lines, one reading the failed destinations and one
+  // writing its sources, so they are held until those lines retire.
   task automatic retire_round(int hit_chance);
     bit [34:0]  first_page;
     bit [34:0]  second_page;
     bit [34:0]  third_page;
+    bit [34:0]  hit_page;
     bit [34:0]  next_page;
     int         order [$];
     int         pick;
@@ -774,7 +852,9 @@ module pce_tb;
     first_page  = fresh_page();
     second_page = fresh_page();
     third_page  = fresh_page();
+    hit_page    = fresh_page();
     next_page   = fresh_page();
+    preload_page(hit_page, 100);
     preload_page(next_page, hit_chance);
     for (int index = 0; index < 64; index++)
       tag.dst_error_at[line_of(third_page, index)] = 1'b1;
@@ -783,6 +863,8 @@ module pce_tb;
     mesh.fill_delay_max = 2;
     send(descriptor(first_page, second_page));
     send(descriptor(second_page, third_page));
+    send(descriptor(third_page, fresh_page()));
+    send(descriptor(hit_page, second_page));
     send(descriptor(next_page, fresh_page()));
     wait_held(-1, 64, 3000);
     wait_cycles(40);
@@ -798,10 +880,6 @@ module pce_tb;
     mesh.hold_page.delete();
     wait_idle(6000);
   endtask
-
-  // --------------------------------------------------------------------------
-  // Counted holds under eviction
-  // --------------------------------------------------------------------------
 
   // --------------------------------------------------------------------------
   // Eight fill beats to one busy lane
@@ -1045,7 +1123,63 @@ module pce_tb;
     source = fresh_page();
     preload_page(source, 20);
     send(descriptor(source, fresh_page()));
+    wait_idle(6000);
+
+    // Destination responses long after their source responses
+    tag.dst_delay        = 10;
+    tag.src_error_chance = 25;
+    for (int count = 0; count < 2; count++) begin
+      source = fresh_page();
+      preload_page(source, 50);
+      send(descriptor(source, fresh_page()));
+    end
+    wait_idle(6000);
+    tag.dst_delay        = 0;
+    tag.src_error_chance = 0;
+
+    // One failed line in each descriptor, in every tracker entry of lane 0
+    mesh.fill_delay_min = 1;
+    mesh.fill_delay_max = 4;
+    for (int position = 0; position < 16; position++) begin
+      failure_round(position, 1'b0);
+      failure_round(position, 1'b1);
+    end
     finish_test();
+  endtask
+
+  // Two copies whose lane 0 lines all miss and wait for held fills, so the
+  // first copy holds entries 0 to 15 of lane 0 and the second entries 16 to
+  // 31. The line at the given lane 0 position is the only failed line of
+  // each copy, one by a destination error and the other by a fill beat of
+  // the wrong generation, so each completion reports exactly one entry.
+  task automatic failure_round(int position, bit stale_first);
+    bit [34:0]  source [2];
+    bit [34:0]  destination [2];
+    bit         stale;
+
+    for (int copy = 0; copy < 2; copy++) begin
+      source[copy]      = fresh_page();
+      destination[copy] = fresh_page();
+      for (int index = 0; index < 64; index++)
+        if (index % 4 != 0)
+          tag.preload(line_of(source[copy], index));
+      stale = (copy == 0) == stale_first;
+      if (!stale)
+        tag.dst_error_at[line_of(destination[copy], 4 * position)] = 1'b1;
+      mesh.hold_page[source[copy]] = 1'b1;
+      send(descriptor(source[copy], destination[copy]));
+    end
+    wait_held(0, 32, 4000);
+
+    for (int copy = 0; copy < 2; copy++) begin
+      stale = (copy == 0) == stale_first;
+      if (stale && !mesh.stale_beat(line_of(source[copy], 4 * position), cycle + 2))
+        bench_error($sformatf("no memory read of line %0d waits for a beat of the wrong generation", 4 * position));
+    end
+    wait_cycles(30);
+    for (int copy = 0; copy < 2; copy++)
+      mesh.release_page(source[copy], cycle + 2);
+    wait_idle(4000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1194,7 +1328,52 @@ module pce_tb;
     $display("walker stopped %0d times at a full lane", stalls);
     if (stalls < 6)
       bench_error($sformatf("the walker stopped only %0d times at a full lane", stalls));
+
+    turn_round();
     finish_test();
+  endtask
+
+  // Lanes 0 and 1 miss on every line and lanes 2 and 3 hit. One memory read
+  // credit, returned 10 to 13 cycles after each read, keeps a miss of both
+  // lanes waiting at every read, so lanes taken in turn must alternate. The
+  // uneven gaps also move any arbiter state that changes while idle.
+  task automatic turn_round();
+    bit [34:0]  source;
+    int         count [2];
+    bit         in_turn;
+
+    mesh.mrd_initial      = 1;
+    mesh.credit_delay_min = 10;
+    mesh.credit_delay_max = 13;
+    reset_engine(8);
+    wait_cycles(14);
+    source = fresh_page();
+    for (int index = 0; index < 64; index++)
+      if (index % 4 >= 2)
+        tag.preload(line_of(source, index));
+    mesh.read_lanes.delete();
+    send(descriptor(source, fresh_page()));
+    wait_idle(6000);
+
+    count   = '{0, 0};
+    in_turn = 1'b1;
+    foreach (mesh.read_lanes[position]) begin
+      if (mesh.read_lanes[position] > 1) begin
+        bench_error($sformatf("memory read %0d names lane %0d, which had no miss", position,
+                              mesh.read_lanes[position]));
+        break;
+      end
+      if (in_turn && position > 0 && mesh.read_lanes[position] == mesh.read_lanes[position - 1]
+          && count[1 - mesh.read_lanes[position]] < 16) begin
+        bench_error($sformatf("memory read %0d is the second in a row for lane %0d while lane %0d waits",
+                              position, mesh.read_lanes[position], 1 - mesh.read_lanes[position]));
+        in_turn = 1'b0;
+      end
+      count[mesh.read_lanes[position]]++;
+    end
+    $display("memory reads taken in turn: %0d from lane 0, %0d from lane 1", count[0], count[1]);
+    if (count[0] != 16 || count[1] != 16)
+      bench_error($sformatf("%0d and %0d memory reads from lanes 0 and 1, expected 16 each", count[0], count[1]));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1272,6 +1451,10 @@ module pce_tb;
     reset_engine(30);
     for (int count = 0; count < 2; count++)
       mixed_descriptor(random.range(0, 100));
+
+    $display("quadrant commands in the first cycles of a reset: %0d", tag.reset_commands);
+    if (tag.reset_commands == 0)
+      bench_error("no quadrant command came in cycles 0 to 3 of a reset, so the hold rule went unchecked");
     finish_test();
   endtask
 
