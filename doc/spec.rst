@@ -817,55 +817,109 @@ memory reads and the status and order of every completion. Destination lines
 are compared whenever the engine is idle and at the end of every run, and
 every memory read and completion is compared as it leaves.
 
-The partner models and their checks are given in the following table.
+The checks made by the reference model, by each partner model and by the
+testbench itself are given in the following table.
 
-============== ==================================================================
-Model          Checks
-============== ==================================================================
-tag pipeline   random latency from 1 cycle, responses in order, allocation on a
-               destination lookup, counted holds, every quadrant command to a
-               held location
-mesh stop      credits on every channel, fill beats in random order, fills of
-               reads from before a reset discarded, no credit pulse taken
-               before cycle 5, every pulse counted
-quadrant       data 3 cycles after a read, read and write commands never valid
-               together, contents of every location
-============== ==================================================================
+=============== =================================================================
+Model           Checks
+=============== =================================================================
+reference model contents of every destination line, lookups in line order for
+                each descriptor, every quadrant read and write after the write
+                of each older line of its lane that shares an address, and
+                after the source data of such a line with a destination error
+                (whose retirement is not seen at the ports), every memory read
+                after the source data of such older lines, the line, lane,
+                beat, slice and reserved fields of every memory read, and the
+                status and order of every completion
+reference model the generation bit in the tag of every memory read, 0 after a
+                reset and inverted at each allocation of the entry, wherever no
+                line that hits or has a source error (and so names no entry)
+                can have taken the entry since its last memory read or the
+                reset
+tag pipeline    random latency from 1 cycle, responses in order, lookup ids in
+                sequence with at most 64 outstanding, allocation on a
+                destination lookup, counted holds kept until edge 3 of a reset,
+                every quadrant command to a held location, those of cycles 1
+                to 3 of a reset included
+mesh stop       credits on every channel, fill beats in random order, fills of
+                reads from before a reset discarded, no credit pulse taken
+                before cycle 5 and every initial pulse present, every pulse
+                counted, no memory read naming an entry that still waits for a
+                fill
+quadrant        data 3 cycles after a read, read and write commands never valid
+                together, contents of every location
+testbench       no valid output or credit pulse from cycle 4 of a reset to cycle
+                4 after its release, and every credit, hold and lookup returned
+                at the end of every run and after its idle phases
+=============== =================================================================
 
 9.2 Testbench runs
 ------------------
 
 The testbench runs and what each covers are given in the following table.
+The sign-off configuration runs the hazard and reset tests with two seeds and
+the mix test with three.
 
 ==================== ==============================================================
 Run                  Covers
 ==================== ==============================================================
 ``test=hazards``     read after write, write after read and write after write
-                     between descriptors, with the older event in the match cycle,
-                     swapped pages, a page copied onto itself, and held locations
-                     returned to two lines
+                     between descriptors with misses, the older write swept from 2
+                     cycles before to 10 cycles after the younger source response
+                     so that it falls in the match cycle, swapped pages, a page
+                     copied onto itself, overlapping pages while the slice evicts,
+                     held locations returned to two lines, counted holds while
+                     every unheld location is evicted and reassigned, one
+                     dependency bit with two release events (the older line's
+                     last fill beat beside a hit's capture write), and every
+                     tracker entry as the older line of each hazard, with younger
+                     misses whose memory reads wait for the older source data
 ``test=fill_busy``   8 beats to one busy lane while the other lanes progress, a
-                     fill beat waiting in the cycle of a write grant, and in each
-                     lane at most 8 write commands between two fill credits while
+                     fill beat waiting in the cycle of a write grant, in each lane
+                     at most 8 write commands between two fill credits while
                      beats wait (4 from the fill-age rule, 4 for a beat's trip
-                     from the spine)
-``test=errors``      source, destination and double errors, a destination error
-                     with its read data still in flight, stray and stale fill
-                     beats, malformed packets, completion status
-``test=credits``     1 and 15 credits on ``mesh_mrd`` and ``mesh_cpl``, credit
-                     pulses from cycle 5, credit counts after each run, and every
-                     lane filled to exactly ``TRACKER_ENTRIES`` lines in flight and
-                     released in three orders, never exceeding it
-``test=reset``       minimum-length resets from a random state and in mid-traffic
-                     with memory reads outstanding, an access in the first allowed
-                     cycle
+                     from the spine), and in each lane the fill-age rule at the
+                     lane's ports (Bajada-PCE interface and behaviour, section
+                     5.3), seen through the block's ports: a beat that reaches the
+                     empty fill queue in cycle *t* of a write-out burst gives
+                     write commands in *t* + 3 to *t* + 6, none in *t* + 7, and
+                     its ``fill_credit`` in *t* + 6
+``test=errors``      source, destination and double errors on whole pages, a
+                     destination error with its read data still in flight, random
+                     errors among configuration and malformed packets with stale
+                     and duplicate beats, stray and stale beats with no line in
+                     flight, destination errors whose reads wait on a hazard with
+                     the tracker full and whose younger lines are released at
+                     their retirement, destination responses 10 cycles after
+                     their source responses, one failed line (a destination error
+                     or a beat of the previous generation) in each descriptor in
+                     every tracker entry of lane 0, completion status
+``test=credits``     1 and 15 credits on ``mesh_mrd`` and ``mesh_cpl``, credits
+                     withheld, credit pulses from cycle 5, credit counts after
+                     each run, every lane filled to exactly ``TRACKER_ENTRIES``
+                     lines in flight and released in three orders with the walker
+                     stopping only at a full lane, and the memory reads of two
+                     missing lanes taken in turn under one ``mesh_mrd`` credit
+``test=reset``       minimum-length resets from a random state and while idle,
+                     back-to-back resets released for 1 to 6 cycles, a reset in
+                     mid-traffic with memory reads outstanding, resets at 48
+                     points after a descriptor is taken with the next descriptor
+                     sent in the first allowed cycle, a 30-cycle reset in random
+                     traffic, quadrant commands in cycles 1 to 3 of a reset that
+                     remove holds, and every tracker entry at generation 1 when a
+                     reset comes, then allocated twice more with each memory
+                     read's generation checked and a beat of the previous
+                     generation dropped ahead of the entry's own beats
 ``test=workload``    back-to-back descriptors, an all-hit phase that gives
                      ``hit_lines_per_kcycle`` and a phase with misses and
                      out-of-order fills that gives the activity for power
 ``test=latency``     ``tag_hit_to_read_cycles`` and ``read_data_to_write_cycles``
-                     without contention
-``test=mix``         pages that mix hits and misses, configuration packets between
-                     descriptors, random partner latencies
+                     without contention, then the same pace with misses
+``test=mix``         pages that mix hits and misses, overlapping pages,
+                     configuration and malformed packets between descriptors,
+                     random partner latencies and credit counts, evictions,
+                     errors, stale and duplicate beats, completions held back and
+                     one reset in mid-traffic
 ==================== ==============================================================
 
 9.3 Protocol models

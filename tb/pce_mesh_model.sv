@@ -426,18 +426,32 @@ class pce_mesh_model;
       end
   endfunction
 
-  // A beat of the other generation for a line whose read waits, which fails the line
+  // A beat of the other generation for a line whose read waits, which fails
+  // the line. The generation is the reference model's where it is known,
+  // so a memory read with a wrong generation is not simply echoed.
   function bit stale_beat(bit [40:0] address, longint target);
     beat_t beat;
+    int    expected;
     foreach (reads[position])
       if (reads[position].address == address && reads[position].sent == 2'b00) begin
-        beat.tag   = reads[position].tag ^ 10'b10 ^ 10'(random.range(0, 1));
+        beat.tag = reads[position].tag ^ 10'b10 ^ 10'(random.range(0, 1));
+        expected = reference.current_generation(int'(reads[position].tag[9:8]), int'(reads[position].tag[7:2]));
+        if (expected >= 0)
+          beat.tag[1] = !expected[0];
         beat.data  = random.line();
         beat.ready = target;
         extra.push_back(beat);
         reference.fail_line(reads[position].number);
         return 1'b1;
       end
+    return 1'b0;
+  endfunction
+
+  // The same for the line waiting in one tracker entry
+  function bit stale_entry_beat(int lane, int entry, longint target);
+    foreach (reads[position])
+      if (reads[position].tag[9:2] == {2'(lane), 6'(entry)})
+        return stale_beat(reads[position].address, target);
     return 1'b0;
   endfunction
 

@@ -24,6 +24,7 @@ typedef struct {
   longint      last_beat_cycle;
   longint      source_in_cycle;
   longint      write_cycle;
+  int          entry;
 } pce_line_t;
 
 typedef struct {
@@ -69,6 +70,14 @@ class pce_ref_model;
   int          writers [4][$];
   int          silent  [4][$];
 
+  // Tracker entry generations, as far as the memory reads show them
+  bit          generation       [4][64];
+  bit          generation_known [4][64];
+  int          generation_line  [4][64];
+  longint      blind_cycle      [4];
+  int          generations_compared;
+  int          generations_unknown;
+
   // Figures
   longint      lines_written;
   int          hit_to_read_min;
@@ -78,8 +87,10 @@ class pce_ref_model;
   int          latency_samples;
 
   function new();
-    errors = 0;
-    cycle  = 0;
+    errors               = 0;
+    cycle                = 0;
+    generations_compared = 0;
+    generations_unknown  = 0;
     image.delete();
     clear();
     clear_figures();
@@ -117,6 +128,12 @@ class pce_ref_model;
     for (int lane = 0; lane < 4; lane++) begin
       writers[lane].delete();
       silent[lane].delete();
+      blind_cycle[lane] = -1000;
+      for (int entry = 0; entry < 64; entry++) begin
+        generation[lane][entry]       = 1'b0;
+        generation_known[lane][entry] = 1'b1;
+        generation_line[lane][entry]  = -1;
+      end
     end
   endfunction
 
@@ -223,6 +240,7 @@ class pce_ref_model;
       line.write_cycle     = -1;
       line.last_beat_cycle = -1;
       line.source_in_cycle = -1;
+      line.entry           = -1;
       lines.push_back(line);
       number = lines.size() - 1;
     end else begin
@@ -248,6 +266,9 @@ class pce_ref_model;
     lines[number].src_loc   = location;
     lines[number].src_cycle = cycle;
     lines[number].value     = err ? 512'd0 : value_of(lines[number].src);
+
+    if (err || hit)
+      blind_allocation(lane);
 
     if (err) begin
       lines[number].source_in_cycle = cycle;
@@ -282,6 +303,8 @@ class pce_ref_model;
       fail_line(number);
       if (!lines[number].src_err)
         silent[lane].push_back(number);
+      if (lines[number].beats_owed == 0)
+        release_entry(number);
     end
   endfunction
 
@@ -440,6 +463,7 @@ class pce_ref_model;
     lines[number].write_owed  = 1'b0;
     settle(number);
     drop_writer(quadrant, number);
+    release_entry(number);
     lines_written++;
   endfunction
 
@@ -481,9 +505,68 @@ class pce_ref_model;
       error($sformatf("memory read for %s has reserved bits %h", describe(number), packet[63:57]));
 
     check_fetch_order(number);
+    check_generation(number, packet[50:41]);
     lines[number].fetch_owed = 1'b0;
     settle(number);
     return number;
+  endfunction
+
+  // ==========================================================================
+  // Tracker entry generations
+  // ==========================================================================
+
+  // Every generation is 0 after a reset and is inverted at each allocation.
+  // Only misses show their entry, in the memory read, so a line that hits or
+  // has a source error may have taken any entry that is not known to be in
+  // use, and each of those loses its known generation.
+  function void blind_allocation(int lane);
+    blind_cycle[lane] = cycle;
+    for (int entry = 0; entry < 64; entry++)
+      if (generation_line[lane][entry] < 0)
+        generation_known[lane][entry] = 1'b0;
+  endfunction
+
+  // A line is allocated 4 cycles after its source response, so an entry
+  // whose write command is on the port up to 8 cycles after a blind
+  // allocation's response may have been taken by it.
+  function void release_entry(int number);
+    int lane;
+    int entry;
+    if (lines[number].entry < 0)
+      return;
+    lane  = lines[number].entry / 64;
+    entry = lines[number].entry % 64;
+    if (generation_line[lane][entry] != number)
+      return;
+    generation_line[lane][entry] = -1;
+    if (blind_cycle[lane] + 8 >= cycle)
+      generation_known[lane][entry] = 1'b0;
+  endfunction
+
+  function void check_generation(int number, bit [9:0] tag);
+    int lane;
+    int entry;
+    lane  = int'(tag[9:8]);
+    entry = int'(tag[7:2]);
+    if (generation_known[lane][entry]) begin
+      generations_compared++;
+      if (tag[1] != !generation[lane][entry])
+        error($sformatf("memory read for %s names lane %0d entry %0d with generation %0d, expected %0d",
+                        describe(number), lane, entry, tag[1], !generation[lane][entry]));
+    end else begin
+      generations_unknown++;
+    end
+    generation[lane][entry]       = tag[1];
+    generation_known[lane][entry] = 1'b1;
+    generation_line[lane][entry]  = number;
+    lines[number].entry           = lane * 64 + entry;
+  endfunction
+
+  // Generation of the current allocation of an entry, or -1 when unknown
+  function int current_generation(int lane, int entry);
+    if (!generation_known[lane][entry])
+      return -1;
+    return int'(generation[lane][entry]);
   endfunction
 
   function void beat_sent(int number);
@@ -493,6 +576,8 @@ class pce_ref_model;
     lines[number].last_beat_cycle = cycle;
     if (lines[number].beats_owed == 0)
       lines[number].source_in_cycle = cycle;
+    if (lines[number].beats_owed == 0 && lines[number].dst_seen && lines[number].dst_err)
+      release_entry(number);
     settle(number);
   endfunction
 

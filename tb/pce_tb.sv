@@ -455,6 +455,8 @@ module pce_tb;
     $display("cycles %0d, lines written %0d, reads %0d, memory reads %0d, fill beats %0d, completions %0d, resets %0d, evictions %0d",
              cycle, writes_total, reads_total, mesh.memory_reads, mesh.beats_sent, mesh.completions, resets,
              tag.evictions);
+    $display("memory read generations compared %0d, not predictable %0d", reference.generations_compared,
+             reference.generations_unknown);
     verdict();
   endtask
 
@@ -932,6 +934,8 @@ module pce_tb;
 
     for (int lane = 0; lane < 4; lane++)
       aging_round(lane);
+    for (int lane = 0; lane < 4; lane++)
+      age_window_round(lane);
     finish_test();
   endtask
 
@@ -1056,6 +1060,148 @@ module pce_tb;
     if (gaps < 4)
       bench_error($sformatf("lane %0d: only %0d fill beats waited behind write-outs", lane, gaps));
     wait_idle(6000);
+  endtask
+
+  // One beat reaches the empty fill queue of the lane in cycle t (the lane's
+  // fill_valid) in the middle of a write-out burst. As in the aging round,
+  // five lines with destination errors release fifteen reads, whose capture
+  // writes keep write-outs back, so that most of the fifteen lines are ready
+  // together after the last capture write. The beat goes out after the last
+  // read, so no read, capture write or retirement falls in cycles t + 1 to
+  // t + 5. The lane must then give write commands in cycles t + 3 to t + 6,
+  // none in t + 7, and its fill_credit in t + 6.
+  //
+  // The lane's ports are seen through the block's. The spine returns the mesh
+  // fill credit of a beat in the cycle after it leaves the shared buffer, one
+  // cycle before the beat is on the lane's fill_valid, so t is that credit's
+  // cycle plus 1. A second beat takes the spine's other lane credit, and a
+  // third waits in the spine for the lane's credit pulse. The spine registers
+  // the pulse, adds it to its count at the next edge and sends the waiting
+  // beat in the cycle after, so the third beat's mesh credit comes 3 cycles
+  // after the pulse (t + 9).
+  task automatic age_window_round(int lane);
+    bit [34:0]  source;
+    bit [34:0]  middle;
+    int         held [$];
+    int         late [$];
+    int         reads;
+    int         ready;
+    longint     start;
+    longint     send_at;
+    longint     arrival;
+    longint     last_read;
+    bit         read_at   [longint];
+    bit         write_at  [longint];
+    bit         credit_at [longint];
+    bit         expected;
+    string      trace;
+
+    source = fresh_page();
+    middle = fresh_page();
+    for (int index = 0; index < 64; index++) begin
+      if (index % 4 != lane) begin
+        tag.preload(line_of(source, index));
+      end else if (held.size() < 5) begin
+        held.push_back(index);
+        tag.dst_error_at[line_of(middle, index)] = 1'b1;
+      end else if (late.size() < 2) begin
+        late.push_back(index);
+      end else begin
+        tag.preload(line_of(source, index));
+      end
+    end
+    preload_page(middle, 100);
+    mesh.hold_page[source] = 1'b1;
+    send(descriptor(source, middle));
+    for (int copy = 0; copy < 3; copy++)
+      send(descriptor(middle, fresh_page()));
+    wait_held(lane, held.size() + late.size(), 3000);
+    wait_lookups_issued(3000);
+    wait_cycles(40);
+
+    // First beats of the group, then its second beats
+    start = cycle + 2;
+    foreach (held[position])
+      void'(mesh.release_line(line_of(source, held[position]), start + position,
+                              start + held.size() + position));
+
+    // The reads behind the five retirements
+    reads = 0;
+    while (reads < 3 * held.size()) begin
+      if (cycle - start > 400) begin
+        bench_error($sformatf("lane %0d: %0d of %0d reads after the retirements", lane, reads, 3 * held.size()));
+        verdict();
+      end
+      @(tick);
+      if (quad_rd_cmd_valid[lane])
+        reads++;
+      read_at[cycle] = quad_rd_cmd_valid[lane];
+    end
+    last_read = cycle;
+
+    // The beat under test, the other beat of its line, and a beat of a third line
+    send_at = cycle + 2;
+    void'(mesh.release_line(line_of(source, late[0]), send_at, send_at + 1));
+    void'(mesh.release_line(line_of(source, late[1]), send_at + 2, send_at + 40));
+    mesh.hold_page.delete();
+    while (cycle < send_at + 24) begin
+      @(tick);
+      read_at[cycle]   = quad_rd_cmd_valid[lane];
+      write_at[cycle]  = quad_wr_cmd_valid[lane];
+      credit_at[cycle] = mesh_fill_credit;
+    end
+    arrival = -1;
+    for (longint at = send_at; at < send_at + 24 && arrival < 0; at++)
+      if (credit_at[at])
+        arrival = at + 1;
+    wait_idle(6000);
+
+    trace = "";
+    for (longint at = arrival - 4; at <= arrival + 10; at++) begin
+      trace = {trace, $sformatf(" %0d:", at - arrival)};
+      if (read_at.exists(at) && read_at[at])
+        trace = {trace, "R"};
+      if (write_at.exists(at) && write_at[at])
+        trace = {trace, "W"};
+      if (credit_at.exists(at) && credit_at[at])
+        trace = {trace, "C"};
+    end
+    $display("lane %0d fill-age window from t = cycle %0d (R read, W write, C mesh fill credit):%s", lane, arrival,
+             trace);
+    if (arrival != send_at + 4)
+      bench_error($sformatf("lane %0d: beat sent in cycle %0d reaches the lane in cycle %0d, expected %0d", lane,
+                            send_at, arrival, send_at + 4));
+
+    // Conditions of the case: no read or capture write due, no beat in the
+    // lane, and at least five lines ready to write from t + 1 to t + 5
+    for (longint at = arrival - 3; at <= arrival + 6; at++)
+      if (read_at.exists(at) && read_at[at])
+        bench_error($sformatf("lane %0d: read command %0d cycles from t in the fill-age window", lane, at - arrival));
+    for (longint at = arrival - 12; at <= arrival - 2; at++)
+      if (credit_at.exists(at) && credit_at[at])
+        bench_error($sformatf("lane %0d: another beat %0d cycles from t in the fill-age window", lane, at - arrival));
+    ready = 0;
+    foreach (reference.lines[number])
+      if (int'(reference.lines[number].src[1:0]) == lane && reference.lines[number].read_cycle > start
+          && reference.lines[number].read_cycle <= last_read && reference.lines[number].source_in_cycle <= arrival - 1
+          && (reference.lines[number].write_cycle < 0 || reference.lines[number].write_cycle >= arrival + 3))
+        ready++;
+    if (ready < 5)
+      bench_error($sformatf("lane %0d: only %0d lines ready to write in the fill-age window", lane, ready));
+
+    // The rule itself
+    for (int offset = 3; offset <= 7; offset++) begin
+      expected = offset != 7;
+      if (!write_at.exists(arrival + offset) || write_at[arrival + offset] != expected)
+        bench_error($sformatf("lane %0d: write command %0d in cycle t+%0d of the fill-age window, expected %0d", lane,
+                              !expected, offset, expected));
+    end
+    for (int offset = 1; offset <= 9; offset++) begin
+      expected = offset == 9;
+      if (!credit_at.exists(arrival + offset) || credit_at[arrival + offset] != expected)
+        bench_error($sformatf("lane %0d: mesh fill credit %0d in cycle t+%0d, expected %0d, so the lane's fill_credit is not in cycle t+6",
+                              lane, !expected, offset, expected));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1387,6 +1533,93 @@ module pce_tb;
     send(descriptor(source, fresh_page()));
   endtask
 
+  // Every extra beat sent and its fill credit back
+  task automatic wait_fill_credits(int limit);
+    longint start;
+    start = cycle;
+    while (mesh.extra.size() != 0 || mesh.fill_credits != 8) begin
+      if (cycle - start > limit) begin
+        bench_error($sformatf("%0d extra beats unsent and %0d fill credits after %0d cycles", mesh.extra.size(),
+                              mesh.fill_credits, limit));
+        verdict();
+      end
+      @(tick);
+    end
+  endtask
+
+  // Every tracker entry holds a line that misses
+  task automatic fill_tracker();
+    mesh.hold_fills = 1'b1;
+    for (int copy = 0; copy < (TRACKER_ENTRIES + 15) / 16; copy++)
+      send(descriptor(fresh_page(), fresh_page()));
+    wait_held(-1, 4 * TRACKER_ENTRIES, 4000);
+  endtask
+
+  // Number of tracker entries whose generation the reference model knows to be the given value
+  function int entries_at(bit value);
+    int count;
+    count = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+        if (reference.current_generation(lane, entry) == int'(value))
+          count++;
+    return count;
+  endfunction
+
+  // Every entry of every lane takes its first line after a reset, so each is
+  // at generation 1 when the next reset comes. After that reset every entry
+  // is used again and must show generation 1 once more, then a beat of the
+  // previous generation is sent to each entry ahead of its own beats. Only
+  // misses are copied, so every allocation is seen in a memory read.
+  task automatic generation_round();
+    int compared;
+    int stale;
+
+    reset_engine(8);
+    wait_cycles(14);
+    compared = reference.generations_compared;
+    fill_tracker();
+    if (entries_at(1'b1) != 4 * TRACKER_ENTRIES)
+      bench_error($sformatf("%0d of %0d tracker entries known at generation 1 before the reset", entries_at(1'b1),
+                            4 * TRACKER_ENTRIES));
+
+    reset_engine(8);
+    wait_cycles(14);
+    fill_tracker();
+    if (entries_at(1'b1) != 4 * TRACKER_ENTRIES)
+      bench_error($sformatf("%0d of %0d tracker entries known at generation 1 after the reset", entries_at(1'b1),
+                            4 * TRACKER_ENTRIES));
+
+    stale = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+        if (mesh.stale_entry_beat(lane, entry, cycle + 2))
+          stale++;
+    if (stale != 4 * TRACKER_ENTRIES)
+      bench_error($sformatf("beats of the previous generation sent to %0d of %0d entries", stale,
+                            4 * TRACKER_ENTRIES));
+    wait_fill_credits(600);
+    mesh.hold_fills = 1'b0;
+    mesh.release_all(cycle + 2);
+    wait_idle(4000);
+
+    // The second allocation of every entry after the reset
+    fill_tracker();
+    if (entries_at(1'b0) != 4 * TRACKER_ENTRIES)
+      bench_error($sformatf("%0d of %0d tracker entries known at generation 0 after two allocations",
+                            entries_at(1'b0), 4 * TRACKER_ENTRIES));
+    mesh.hold_fills = 1'b0;
+    mesh.release_all(cycle + 2);
+    wait_idle(4000);
+    check_credits("after the generation round");
+
+    compared = reference.generations_compared - compared;
+    $display("generation round: %0d memory read generations compared", compared);
+    if (compared != 3 * 4 * TRACKER_ENTRIES)
+      bench_error($sformatf("%0d memory read generations compared in the generation round, expected %0d", compared,
+                            3 * 4 * TRACKER_ENTRIES));
+  endtask
+
   task automatic test_reset();
     longint  sent;
 
@@ -1421,6 +1654,8 @@ module pce_tb;
     mixed_descriptor(50);
     wait_idle(3000);
     check_credits("after a reset with memory reads outstanding");
+
+    generation_round();
 
     // At each cycle after a descriptor is taken, with the next one queued
     // during the reset so that it goes out against the first credit
