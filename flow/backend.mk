@@ -4,7 +4,7 @@
 # ============================================================================
 
 BACKEND_FLOW_HOME ?= /opt/orfs/flow
-BACKEND_THREADS   := 8
+BACKEND_THREADS   := 7
 BACKEND_DIR       := build/pce_lane
 BACKEND_COMMON    := flow/common.tcl flow/pce_lane_settings.tcl constraints/pce_lane_func.sdc /opt/signoff/sdc.tcl
 
@@ -36,7 +36,7 @@ endef
 backend_openroad = LEVEL=pce_lane BUILD_DIR=$(BACKEND_DIR) FLOW_HOME=$(BACKEND_FLOW_HOME) \
     openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS) $(1)
 
-.PHONY: pce_lane-cts pce_lane-route pce_lane-final pce_lane-views-final \
+.PHONY: pce_lane-cts pce_lane-route pce_lane-eco pce_lane-final pce_lane-views-final \
         pce_lane-clock-report pce_lane-cell-shares pce_lane-own-checks \
         pce_lane-own-checks-fail pce_lane-signoff
 
@@ -48,7 +48,8 @@ pce_lane-cts: pce_lane-place
 	$(call backend_stage,cts,$(BACKEND_DIR)/5_cts.odb,\
 	    $(BACKEND_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON),\
 	    CTS_STEP=tree $(call backend_openroad,flow/cts.tcl) && \
-	    CTS_STEP=repair $(call backend_openroad,flow/cts.tcl))
+	    CTS_STEP=repair $(call backend_openroad,flow/cts.tcl) && \
+	    CTS_STEP=check $(call backend_openroad,flow/cts.tcl))
 
 pce_lane-route: pce_lane-cts
 	$(call backend_stage,route,$(BACKEND_DIR)/5_route.odb,\
@@ -56,9 +57,23 @@ pce_lane-route: pce_lane-cts
 	    ROUTE_STEP=global $(call backend_openroad,flow/route.tcl) && \
 	    ROUTE_STEP=detail $(call backend_openroad,flow/route.tcl))
 
-pce_lane-final: pce_lane-route
+# One session a corner, as in sign-off. Hold repaired at FF or TT can cost
+# setup at SS, so the slow corner is checked again last. ECO_REPAIR=0 only
+# measures each corner, and its value is part of the stage's stamp.
+ECO_REPAIR ?= 1
+eco_openroad = ECO_REPAIR=$(ECO_REPAIR) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)
+
+pce_lane-eco: pce_lane-route
+	$(call backend_stage,eco,$(BACKEND_DIR)/5_eco.odb,\
+	    $(BACKEND_DIR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON) <(echo eco_repair=$(ECO_REPAIR)),\
+	    $(call eco_openroad,SS,5_route) && \
+	    $(call eco_openroad,FF,5_eco) && \
+	    $(call eco_openroad,TT,5_eco) && \
+	    $(call eco_openroad,SS,5_eco))
+
+pce_lane-final: pce_lane-eco
 	$(call backend_stage,final,$(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds,\
-	    $(BACKEND_DIR)/5_route.odb flow/finish.tcl $(BACKEND_COMMON),\
+	    $(BACKEND_DIR)/5_eco.odb flow/finish.tcl $(BACKEND_COMMON),\
 	    $(call backend_openroad,flow/finish.tcl))
 
 # Each corner in its own session.
@@ -105,4 +120,4 @@ pce_lane-own-checks-fail: pce_lane-final
 # ----------------------------------------------------------------------------
 
 pce_lane-signoff: pce_lane-final
-	signoff run signoff/pce_lane.toml -j 8 --out build/signoff/pce_lane.full
+	signoff run signoff/pce_lane.toml -j 7 --out build/signoff/pce_lane.full

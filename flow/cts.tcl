@@ -13,6 +13,47 @@ source [file dirname [info script]]/common.tcl
 # be run again from the saved tree.
 set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
 
+# ----------------------------------------------------------------------------
+# Clock-pin slew at TT
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register and SRAM clock pin to 60 ps at TT, so the
+# stage ends with that check on the repaired tree, with TT views alone.
+if {$step eq "check"} {
+    read_db $build_dir/5_cts.odb
+    read_views [kit_flavours [db_cell_names]] TT 0
+    set ::clock_tree_built 1
+    read_constraints
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layers {M5 M6}
+    estimate_parasitics -placement
+
+    set slew_limit 60.0
+    set slews {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            set pin [get_pins [$inst getName]/CLK]
+        } elseif {$master eq $sram_master} {
+            set pin [get_pins [$inst getName]/clk]
+        } else {
+            continue
+        }
+        lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+    if {![llength $slews]} { error "no register or SRAM clock pin found" }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set over [llength [lmap entry $slews {expr {[lindex $entry 0] > $slew_limit ? 1 : [continue]}}]]
+    set report [open $build_dir/reports/5_cts_clock_slew.rpt w]
+    puts $report [format "clock pins %d, worst TT slew %.1f ps at %s, %d over %.0f ps" \
+        [llength $slews] {*}[lindex $slews 0] $over $slew_limit]
+    foreach entry [lrange $slews 0 19] { puts $report [format "%8.1f ps  %s" {*}$entry] }
+    close $report
+    puts [exec cat $build_dir/reports/5_cts_clock_slew.rpt]
+    if {$over} { error "$over clock pins over $slew_limit ps at TT" }
+    exit
+}
+
 read_db $build_dir/[expr {$step eq "tree" ? "4_place" : "5_1_cts_tree"}].odb
 define_corners slow fast
 set flavours [kit_flavours [db_cell_names]]
@@ -107,7 +148,7 @@ if {$step eq "tree"} {
     set clock_buffer_count 0
     set leaf_master        BUFx12f_ASAP7_75t_L
     set branch_master      BUFx8_ASAP7_75t_L
-    set leaf_flops         32
+    set leaf_flops         16
     set branch_leaves      5
     set gate_leaves        8
 
@@ -184,17 +225,24 @@ if {$step eq "tree"} {
     }
 
     # Moves inst along ladder by about one step for each size_step of lateness,
-    # up when late is positive.
+    # up when late is positive. A cell below the ladder, such as a gate from
+    # synthesis, counts as one step under its foot.
     proc step_size {inst ladder late} {
         set index [lsearch $ladder [[$inst getMaster] getName]]
-        if {$index < 0} { set index 0 }
         set steps [expr {max(-2, min(3, round($late / $::size_step)))}]
         set next [expr {max(0, min([llength $ladder] - 1, $index + $steps))}]
         if {$next != $index} { $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]] }
     }
 
+    # The buffer ladder starts at the smallest buffer that holds a full leaf
+    # of 16 flops to 60 ps at TT. Smaller branch buffers came out 45 ps late
+    # with their leaves, so branches keep to the same ladder. A gate drives
+    # only leaf inputs and may go down to ICGx1.
     set gate_ladder   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-    set buffer_ladder {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set buffer_ladder {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set branch_ladder $buffer_ladder
+    set pad_master    BUFx2_ASAP7_75t_L
+    set pad_threshold 10e-12
     set branch_delay  55e-12
     set size_step     12e-12
 
@@ -220,7 +268,7 @@ if {$step eq "tree"} {
             set reached [lmap point [clock_loads $output] {
                 slow_arrival [[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]
             }]
-            lappend changes [list $branch [expr {$gate ? $gate_ladder : $buffer_ladder}] \
+            lappend changes [list $branch [expr {$gate ? $gate_ladder : $branch_ladder}] \
                 [expr {[tcl::mathfunc::max {*}$reached] - [slow_arrival $input] - $branch_delay}]]
         }
         set worst [tcl::mathfunc::max {*}[lmap change $changes {expr {abs([lindex $change 2])}}]]
@@ -228,8 +276,26 @@ if {$step eq "tree"} {
         foreach change $changes { step_size {*}$change }
     }
 
+    # A leaf that is early at the foot of its ladder gets a small buffer in
+    # front of its input, which delays it by about 15 ps, since a smaller
+    # leaf would break the slew limit at its flops.
+    proc pad_leaf {leaf master} {
+        set block [ord::get_db_block]
+        set name clkpad_[incr ::clock_buffer_count]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        set input [$leaf findITerm A]
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm Y] connect $net
+        $input connect $net
+        lassign [$leaf getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+    }
+
     # Leaves to the median flop arrival, which takes up what the branches left
-    for {set round 0} {$round < 4} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
         estimate_parasitics -placement
         set arrivals {}
         foreach leaf $leaves {
@@ -243,10 +309,18 @@ if {$step eq "tree"} {
         set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 2}]]
         set latest   [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 3}]]
         puts [format "leaf round %d: flops from %.1f to %.1f ps, median leaf %.1f ps" $round [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
+        set padded 0
         foreach entry $arrivals {
+            set leaf [lindex $entry 0]
             set late [expr {[lindex $entry 1] - $target}]
-            step_size [lindex $entry 0] $buffer_ladder $late
+            if {$late < -$pad_threshold && [[$leaf getMaster] getName] eq [lindex $buffer_ladder 0]} {
+                pad_leaf $leaf $pad_master
+                incr padded
+            } else {
+                step_size $leaf $buffer_ladder $late
+            }
         }
+        puts "leaf round $round: $padded leaves padded"
     }
 
     # ------------------------------------------------------------------------
@@ -319,18 +393,27 @@ if {$step eq "tree"} {
 # required time at each move and made no progress in ten minutes. It is off
 # while the repairs run, and the clock paths are left underated instead, so
 # that the shared part of a tree gives no pessimism. The OCV of the unshared
-# part, a few ps, is left to the hold margin.
+# part is covered by the setup margins. On the spine ports, whose clock
+# paths have no common part, it came to 24 ps.
+#
+# The HB1 delay cell gives more hold delay for its area than BUFx2, but the
+# flow's list bars it with the weak *xp* cells. The larger HB cells are kept
+# out, because one of them on a spine input breaks its setup at SS. The
+# resizer fixes its list of buffers at the first repair of a session, so the
+# cell is offered before it.
+unset_dont_use {HB1xp67_ASAP7_75t_*}
 estimate_parasitics -placement
 sta::set_crpr_enabled 0
 foreach side {-early -late} {
     set_timing_derate $side -clock -cell_delay 1.0
     set_timing_derate $side -clock -net_delay 1.0
 }
-repair_timing -setup -repair_tns 100 -max_utilization $max_repair_utilization -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
 
 # Hold is repaired over both corners, with a small margin for the routed
 # parasitics and for the top level.
-repair_timing -hold -hold_margin 8 -max_utilization $max_repair_utilization -verbose
+repair_timing -hold -hold_margin 8 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
+set_flow_dont_use
 
 set_timing_derate -early -clock -cell_delay 0.95
 set_timing_derate -early -clock -net_delay  0.95

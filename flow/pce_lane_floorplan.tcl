@@ -69,6 +69,17 @@ set stack_bottom [expr {$row_height * round(($height - 2 * $sram_height - 2 * $s
 set sram_y [list [expr {$core_margin + $stack_bottom}] \
     [expr {$core_margin + $row_height * ceil(($stack_bottom + $sram_height + 2 * $sram_halo) / $row_height)}]]
 
+# Every signal pin is on the west edge at the M4 pitch, so each SRAM is
+# moved onto the M4 track grid, the lower one down and the upper one up to
+# keep the halos apart. Pins between two tracks have no access (DRT-0255).
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_pitch
+set pin_shape [lindex [[lindex [[[[lindex $srams 0] getMaster] findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
+set sram_y [lmap y $sram_y direction {floor ceil} {
+    set off [expr {([ord::microns_to_dbu $y] + $pin_centre - $track_origin) % $track_pitch}]
+    ord::dbu_to_microns [expr {[ord::microns_to_dbu $y] - $off + ($direction eq "ceil" && $off ? $track_pitch : 0)}]
+}]
+
 foreach sram $srams y $sram_y {
     $sram setOrient $sram_orientation
     $sram setLocation [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu $y]

@@ -17,12 +17,13 @@ set macro_libs(FF) $macro_libs(SS)
 # Outline
 # ----------------------------------------------------------------------------
 
-# Utilization counts standard cells, taps and macros over the core. The
-# synthesized area is scaled by the growth that port buffers and repair
-# added in the last placed run, so that the placed lane lands on target.
+# Utilization counts standard cells, taps and macros over the core, and the
+# target holds for the routed lane. The synthesized area is scaled by the
+# growth from synthesis to the routed lane, so the placed lane lands a few
+# points under target. The routed run R05 grew the cells by 1.24.
 set target_utilization     52.0
-set utilization_tolerance  2.0
-set placement_growth       1.10
+set utilization_tolerance  6.0
+set placement_growth       1.27
 set aspect_ratio           2.0
 set core_margin            0.54
 set place_density          0.60
@@ -81,3 +82,96 @@ set scan_chains      16
 set scan_first_chain 0
 set chain_cap        450
 set chain_limit      500
+
+# ----------------------------------------------------------------------------
+# Boundary registers
+# ----------------------------------------------------------------------------
+
+# Each spine-facing port has 150 ps between its pin and its register, so its
+# register is packed into the rows beside its pin, together with any buffer
+# or gate between them. The quadrant registers are packed the same way into
+# the west strip. Each register takes boundary_fill of its row, which leaves
+# room for the port buffers (inside boundary_edge of the edge), hold buffers
+# and the SRAM write multiplexers. The pins of each band on the spread sides
+# are spaced evenly along it first, so that the registers find rows nearby.
+set boundary_spread_sides {right}
+set boundary_edge  1.2
+set boundary_fill  0.5
+set boundary_depth(left)  13.0
+set boundary_depth(right) 12.0
+
+# Cells between a port and its registers, and the registers: through
+# buffers and inverters, and for an input also through one gate whose output
+# reaches only registers. Returns one {port side {cells}} for each port whose
+# path ends in registers.
+proc boundary_paths {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set paths {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {$name eq "clk" || [string match scan_* $name] || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [port_location $name] x
+        set side [expr {$x < [ord::dbu_to_microns [expr {[$die xMin] + [$die dx] / 2}]] ? "left" : "right"}]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set cells [boundary_forward $net 0]
+        } else {
+            set cells [boundary_backward $net]
+        }
+        if {[llength $cells]} { lappend paths [list $name $side $cells] }
+    }
+    return $paths
+}
+
+proc boundary_register {inst} {
+    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc boundary_repeater {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc boundary_forward {net gates} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[boundary_register $inst]} {
+            lappend cells $inst
+            continue
+        }
+        set output {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set output [$pin getNet] }
+        }
+        if {$output eq ""} { return {} }
+        if {[boundary_repeater $inst]} {
+            set more [boundary_forward $output $gates]
+        } elseif {!$gates} {
+            set more [boundary_forward $output 1]
+        } else {
+            return {}
+        }
+        if {![llength $more]} { return {} }
+        lappend cells $inst {*}$more
+    }
+    return $cells
+}
+
+proc boundary_backward {net} {
+    set cells {}
+    while 1 {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return {} }
+        if {[boundary_register $driver]} { return [concat $cells $driver] }
+        if {![boundary_repeater $driver]} { return {} }
+        lappend cells $driver
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return {} }
+    }
+}

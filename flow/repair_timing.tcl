@@ -20,3 +20,53 @@ check_placement -verbose
 
 save_stage 4_place
 report_stage 4_place
+
+# ----------------------------------------------------------------------------
+# Boundary registers
+# ----------------------------------------------------------------------------
+
+# Distance from each pin to the farthest register of its path, by side, and
+# the worst slack of the port paths.
+if {[llength [info procs boundary_paths]]} {
+    set report [open $build_dir/reports/4_place_boundary.rpt w]
+    puts $report [format "%-6s %-7s %6s %10s %10s %10s" side ports cells mean_um max_um worst_port]
+    set paths [boundary_paths]
+    foreach side {left right} {
+        set distances {}
+        set cells 0
+        foreach path $paths {
+            lassign $path name path_side members
+            if {$path_side ne $side} continue
+            lassign [port_location $name] pin_x pin_y
+            set far 0.0
+            foreach inst $members {
+                set box [$inst getBBox]
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+            }
+            incr cells [llength $members]
+            lappend distances [list $name $far]
+        }
+        if {![llength $distances]} continue
+        set distances [lsort -real -index 1 $distances]
+        set mean [expr {[tcl::mathop::+ {*}[lmap entry $distances {lindex $entry 1}]] / [llength $distances]}]
+        puts $report [format "%-6s %-7d %6d %10.1f %10.1f %s" $side [llength $distances] $cells $mean {*}[lreverse [lindex $distances end]]]
+    }
+    foreach direction {inputs outputs} {
+        set ports [expr {$direction eq "inputs" ? [all_inputs -no_clocks] : [all_outputs]}]
+        foreach group {quad spine} {
+            set members {}
+            foreach port $ports {
+                set name [get_full_name $port]
+                if {[string match scan_* $name]} continue
+                if {[string match quad_* $name] == ($group eq "quad")} { lappend members $port }
+            }
+            set path [lindex [find_timing_paths -path_delay max [expr {$direction eq "inputs" ? "-from" : "-to"}] $members] 0]
+            puts $report [format "%-5s %-7s worst setup slack %7.1f ps at %s" $group $direction \
+                [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+        }
+    }
+    close $report
+    puts [exec cat $build_dir/reports/4_place_boundary.rpt]
+}

@@ -27,48 +27,6 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# SRAM pins on the M4 tracks
-# ----------------------------------------------------------------------------
-
-# The floorplan leaves the SRAMs 6 and 12 nm off the M4 track grid, so that
-# every pin of their west edge lies between two tracks and the detailed
-# router finds no path to them (DRT-0255). Each SRAM is moved down onto the
-# grid, and the supply vias on its M4 rails move with it.
-set block [ord::get_db_block]
-lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_pitch
-foreach sram [get_macros $sram_master] {
-    set pin_shape [lindex [[lindex [[[$sram findITerm clk] getMTerm] getMPins] 0] getGeometry] 0]
-    lassign [$sram getLocation] sram_x sram_y
-    set pin_y [expr {$sram_y + ([$pin_shape yMin] + [$pin_shape yMax]) / 2}]
-    set off [expr {($pin_y - $track_origin) % $track_pitch}]
-    if {!$off} continue
-    set shift [expr {$off <= $track_pitch / 2 ? -$off : $track_pitch - $off}]
-
-    set box [$sram getBBox]
-    set moved 0
-    foreach net {VDD VSS} {
-        foreach swire [[$block findNet $net] getSWires] {
-            foreach shape [$swire getWires] {
-                if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
-                if {![string match VIA45* [[$shape getBlockVia] getName]]} continue
-                if {[$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax] || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
-                lassign [$shape getViaXY] via_x via_y
-                set via [$shape getBlockVia]
-                set type [$shape getWireShapeType]
-                odb::dbSBox_destroy $shape
-                odb::dbSBox_create $swire $via $via_x [expr {$via_y + $shift}] $type
-                incr moved
-            }
-        }
-    }
-    set status [$sram getPlacementStatus]
-    $sram setPlacementStatus PLACED
-    $sram setLocation $sram_x [expr {$sram_y + $shift}]
-    $sram setPlacementStatus $status
-    puts "[$sram getName] moved by $shift dbu onto the M4 tracks, with $moved supply vias"
-}
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
@@ -95,6 +53,9 @@ if {$step eq "global"} {
     # so it is off while the repairs run and the clock paths are left underated.
     # The margins stand in for the OCV of the unshared clock paths, which cost
     # 26 ps of setup and 14 ps of hold after the tree.
+    # The HB1 delay cell is offered for hold, as after the tree, before the
+    # first repair of the session, which fixes the resizer's list of buffers.
+    unset_dont_use {HB1xp67_ASAP7_75t_*}
     global_route -start_incremental
     repair_design
     sta::set_crpr_enabled 0
@@ -104,10 +65,7 @@ if {$step eq "global"} {
     }
     repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
 
-    # The HB delay cells give more hold delay for their area than BUFx2. The
-    # flow's list bars them with the weak *xp* cells, so they are offered here.
-    unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-    repair_timing -hold -hold_margin 12 -max_utilization $max_repair_utilization -verbose
+    repair_timing -hold -hold_margin 12 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
     set_flow_dont_use
 
     set_timing_derate -early -clock -cell_delay 0.95

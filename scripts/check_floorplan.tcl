@@ -35,7 +35,7 @@ set targets(pce_lane) {
     max_route_layer  M6
     supply_layer     M6
     utilization      52.0
-    max_tolerance    3.0
+    max_tolerance    6.0
     aspect           2.0
     macro_master     fakeram7_64x256
     macro_orient     R0
@@ -164,9 +164,11 @@ if {$level eq "pce_lane"} {
     set goal [dict get $target utilization]
     lassign [utilization] percent
     verdict utilization_set [expr {$target_utilization == $goal && $utilization_tolerance <= [dict get $target max_tolerance]}] \
-        [format "settings %.1f%% +/- %.1f (target %.1f%%, tolerance at most %.1f)" $target_utilization $utilization_tolerance $goal [dict get $target max_tolerance]]
-    verdict utilization [expr {abs($percent - $goal) <= $utilization_tolerance}] \
-        [format "%.2f%% placed (target %.1f%% +/- %.1f)" $percent $goal $utilization_tolerance]
+        [format "settings %.1f%% less up to %.1f (target %.1f%%, room at most %.1f)" $target_utilization $utilization_tolerance $goal [dict get $target max_tolerance]]
+    # The target holds for the routed lane, so the placed lane must lie under
+    # it by no more than the room that the tree, hold buffers and repair take.
+    verdict utilization [expr {$percent <= $goal && $percent >= $goal - $utilization_tolerance}] \
+        [format "%.2f%% placed (target %.1f%% routed, placed within %.1f under it)" $percent $goal $utilization_tolerance]
 
     set srams [get_macros [dict get $target macro_master]]
     verdict sram_count [expr {[llength $srams] == 2}] "[llength $srams] [dict get $target macro_master]"
