@@ -60,7 +60,9 @@ pce_lane-route: pce_lane-cts
 # One session a corner, as in sign-off. Hold repaired at FF or TT can cost
 # setup at SS, so the slow corner is checked again last. ECO_REPAIR=0 only
 # measures each corner, and its value is part of the stage's stamp.
-ECO_REPAIR ?= 1
+# Measuring is the default, because the repair round's detailed route
+# breaks the routed lane (625,601 markers after 28 changed cells).
+ECO_REPAIR ?= 0
 eco_openroad = ECO_REPAIR=$(ECO_REPAIR) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)
 
 pce_lane-eco: pce_lane-route
