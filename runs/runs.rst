@@ -20,6 +20,7 @@ R03    pce        bench, mutants   -            -            -      -         - 
 R04    pce_lane   global route     -29.1        -5,961       -5.6   0         -     8,561 (54.8%)      r04
 R05    pce_lane   sign-off         -40.0        -1,811       -16.9  0         0     8,844 (56.6%)      r05
 R06    pce_lane   sign-off         -1.9         -4.1         -28.0  0         0     8,812 (51.4%)      r06
+R08    both       bench, mutants   -            -            -      -         -     -                  r08
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
