@@ -407,6 +407,20 @@ arrival matches the register mean. This is needed because each SRAM clock pin
 is 25 fF, as much as 56 flop clock pins, and hung on an existing leaf it would
 delay that leaf's flops by about 37 ps.
 
+In the lane every flop hangs two stages below a trunk that the tree builder
+makes from the clock pin: a branch (a clock gate, or a buffer for the
+ungated flops) and a leaf buffer that drives at most 16 flops. Branches and
+leaves are sized in rounds against the slow-corner arrivals and are never
+smaller than ``BUFx4f``, which holds the clock-pin slew under 60 ps at TT. A
+leaf that is still early at that size gets a small buffer in front of it.
+
+At the block a trunk of the project's own runs from the clock port up the
+spine and branches over equal lengths to the four lane clock pins. The tree
+builder's tree for the spine's registers is delayed at its root until their
+mean arrival matches the lanes' mean register arrival. The two are matched
+at the fast corner, because the lane trunk slows less from FF to SS than the
+spine tree, and a match at SS left 1,820 quadrant inputs short of hold.
+
 5.2 Reset
 ---------
 
@@ -595,18 +609,20 @@ At 52% the lane needs 7,154 / 0.52 = 13,760 um² of core, or 83 × 166 um at
 (2 um) and the inner logic (32 um) take 83.25 um, so the lane is 84 × 168 um
 (14,112 um²), which is 50.7% at the estimate.
 
-The first synthesis gave 25,628 cells with 6,902 flops, and placement adds port
-buffers and repair buffers, about 10% of the area. The flow therefore sizes the
-core from the synthesized area (scan flops counted at their own area) times
-1.10, at 52%. The measured outline is given in the following table.
+The first synthesis gave 25,628 cells with 6,902 flops. Placement, the
+clock tree, hold repair and routing add about 27% of the synthesized area,
+so the flow sizes the core from the synthesized area (scan flops counted at
+their own area) times 1.27, at 52%, and the routed lane lands at or just
+under 52%. The measured outline is given in the following table.
 
 =================== ====================== ==================================
 Item                Measured               Source
 =================== ====================== ==================================
-lane die            89.42 × 177.93 um      placed lane, run R02.12
-lane core           88.34 × 176.85 um      placed lane, run R02.12
-used area           8,161 um²              cells, taps and SRAMs, placed
-utilization         52.2%                  placed lane, run R02.12
+lane die            93.58 × 186.30 um      routed lane, run R06
+lane core           92.50 × 185.22 um      routed lane, run R06
+used area           8,812 um²              cells, taps and SRAMs, routed
+utilization         47.6% placed, 51.4%    runs R06
+                    routed
 =================== ====================== ==================================
 
 The regions and positions below are those of the plan's 84 × 168 um
@@ -945,22 +961,31 @@ The targets that ``signoff`` does not measure are checked by the project's
 own scripts, which are given in the following table. A script fails when a
 tool, file or report section that it needs is missing.
 
-================================= ===================================================== ============
-Script                            Check                                                 Limits
-================================= ===================================================== ============
-``scripts/scan_shift.sh``         a pattern shifted through every chain of the netlist  section 5.3
-``scripts/xcheck.sh``             no control output unknown after a minimum-length      section 5.2
-                                  reset (Icarus, four-state)
-``scripts/flat_timing.tcl``       setup and hold across both levels from the final      section 8
-                                  netlists and extracted parasitics
-``scripts/clock_report.tcl``      arrival at every flop and SRAM clock pin of all four  section 5.1
-                                  lanes, insertion delay and skew
-``scripts/check_floorplan.tcl``   utilization, channel widths, halos, pin sides, macro  section 7
-                                  orientation and routing layers
-``scripts/cell_shares.tcl``       SLVT share of cells and hold-buffer share of          section 8.1
-                                  standard-cell area
-``scripts/scan_chains.tcl``       chain lengths, and no chain crossing a lane boundary  section 5.3
-================================= ===================================================== ============
+=================================== =================================================== ============
+Script                              Check                                               Limits
+=================================== =================================================== ============
+``scripts/scan_shift.sh``           a pattern shifted through every chain of the        section 5.3
+                                    netlist
+``scripts/xcheck.sh``               no control output unknown after a minimum-length    section 5.2
+                                    reset (Icarus, four-state)
+``scripts/flat_timing.tcl``         setup and hold across both levels from the final    section 8
+                                    netlists and extracted parasitics, both modes, SS
+                                    and FF
+``scripts/flat_clocks.tcl``         arrival at every flop and SRAM clock pin of all     section 5.1
+                                    four lanes and the spine, insertion delay and skew
+``scripts/clock_report.tcl``        arrival at every flop and SRAM clock pin of the     section 5.1
+                                    lane alone, its insertion delay and skew
+``scripts/check_floorplan.tcl``     placed utilization, halos, pin sides, macro         section 7
+                                    orientation, routing layers and chain lengths
+``scripts/check_final_layout.tcl``  routed lane utilization and top channel widths      section 7
+``scripts/cell_shares.tcl``         SLVT share of cells and hold-buffer share of        section 8.1
+                                    standard-cell area, at each level and for the block
+``scripts/check_size.py``           synthesized cells against 1.5 times the estimates   section 1
+=================================== =================================================== ============
+
+The constraints set no transition limit on clock paths, so no own script
+reads the slew along the clock trees. The sign-off command's clock check
+reads the slew at every clock pin at TT.
 
 9.5 Sign-off
 ------------
