@@ -54,19 +54,22 @@ set supply_pin_layer M9
 
 # Quadrant pins sit beside their lane, the mesh stop pins on the three
 # sides of the notch, and the tag pipeline, clock, reset and scan pins on
-# the south edge under the spine.
+# the south edge under the spine column (0.435 to 0.565 of the width).
+# Bands on one edge must not overlap, because each band takes its tracks
+# without regard to the others, and two pins on one track stop the global
+# router (GRT-0080).
 set pin_layers          {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_bands {
-    {quad0_*}   left   0.52 0.98
-    {quad2_*}   left   0.02 0.48
-    {quad1_*}   right  0.52 0.98
-    {quad3_*}   right  0.02 0.48
-    {mesh_*}    notch  0.0  1.0
-    {clk}       bottom 0.50 0.50
-    {tag_*}     bottom 0.38 0.62
-    {rst_n}     bottom 0.38 0.62
-    {scan_*}    bottom 0.04 0.96
+    {quad0_*}   left   0.52  0.98
+    {quad2_*}   left   0.02  0.48
+    {quad1_*}   right  0.52  0.98
+    {quad3_*}   right  0.02  0.48
+    {mesh_*}    notch  0.0   1.0
+    {tag_*}     bottom 0.440 0.495
+    {clk}       bottom 0.500 0.500
+    {rst_n}     bottom 0.505 0.510
+    {scan_*}    bottom 0.512 0.562
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,75 @@
+# ============================================================================
+# pce_backend.mk
+# Block clock tree, routing, GDS and hand-off views
+# ============================================================================
+
+PCE_FLOW_HOME ?= /opt/orfs/flow
+PCE_THREADS   := 6
+PCE_DIR       := build/pce
+PCE_COMMON    := flow/common.tcl flow/pce_settings.tcl constraints/pce_func.sdc /opt/signoff/sdc.tcl \
+                 $(LANE_VIEW_DIR)/pce_lane.lef $(LANE_VIEW_DIR)/pce_lane_slow.lib \
+                 $(LANE_VIEW_DIR)/pce_lane_typical.lib $(LANE_VIEW_DIR)/pce_lane_fast.lib
+
+# The routed lane's layout, merged into the block's GDS.
+LANE_GDS ?= build/pce_lane/6_final.gds
+export LANE_GDS
+
+# ----------------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------------
+
+# $(call pce_stage,NAME,RESULTS,INPUTS,COMMAND) runs COMMAND unless the stamp
+# holds the hash of the current INPUTS and of the RESULTS as the stage left
+# them, so a result changed by anything else is made again.
+define pce_stage
+	@mkdir -p $(PCE_DIR)/logs $(PCE_DIR)/reports $(PCE_DIR)/stamps
+	@stamp=$(PCE_DIR)/stamps/backend_$(1); \
+	inputs=$$(cat $(3) | sha256sum | cut -c1-64) || exit 1; \
+	results=$$(cat $(2) 2>/dev/null | sha256sum | cut -c1-64); \
+	if ls $(2) >/dev/null 2>&1 && [ "$$inputs $$results" = "$$(cat $$stamp 2>/dev/null)" ]; then \
+	    echo "pce: $(1) is up to date"; \
+	else \
+	    rm -f $$stamp; \
+	    echo "pce: making $(1)"; \
+	    start=$$(date +%s); \
+	    ( $(4) ) > $(PCE_DIR)/logs/$(1).log 2>&1 || { tail -40 $(PCE_DIR)/logs/$(1).log; echo "pce: $(1) failed, see $(PCE_DIR)/logs/$(1).log"; exit 1; }; \
+	    echo "pce: $(1) took $$(( $$(date +%s) - start )) s"; \
+	    echo "$$inputs $$(cat $(2) | sha256sum | cut -c1-64)" > $$stamp; \
+	fi
+endef
+
+pce_openroad = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) \
+    openroad -no_init -no_splash -exit -threads $(PCE_THREADS) $(1)
+
+.PHONY: pce-cts pce-route pce-final pce-views-final
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+pce-cts: pce-place
+	$(call pce_stage,cts,$(PCE_DIR)/5_cts.odb,\
+	    $(PCE_DIR)/4_place.odb flow/pce_cts.tcl $(PCE_COMMON),\
+	    CTS_STEP=tree $(call pce_openroad,flow/pce_cts.tcl) && \
+	    CTS_STEP=repair $(call pce_openroad,flow/pce_cts.tcl))
+
+pce-route: pce-cts
+	$(call pce_stage,route,$(PCE_DIR)/5_route.odb,\
+	    $(PCE_DIR)/5_cts.odb flow/pce_route.tcl $(PCE_COMMON),\
+	    ROUTE_STEP=global $(call pce_openroad,flow/pce_route.tcl) && \
+	    ROUTE_STEP=detail $(call pce_openroad,flow/pce_route.tcl))
+
+pce-final: pce-route
+	$(call pce_stage,final,$(PCE_DIR)/6_final.odb $(PCE_DIR)/6_final.gds $(PCE_DIR)/6_final.v $(PCE_DIR)/6_final.spef,\
+	    $(PCE_DIR)/5_route.odb flow/pce_finish.tcl $(LANE_GDS) $(PCE_COMMON),\
+	    $(call pce_openroad,flow/pce_finish.tcl))
+
+# Each corner in its own session.
+PCE_VIEWS := $(addprefix $(PCE_DIR)/views/,pce.lef pce_slow.lib pce_typical.lib pce_fast.lib pce.v pce.spef pce.sdc)
+
+pce-views-final: pce-final
+	$(call pce_stage,views,$(PCE_VIEWS),\
+	    $(PCE_DIR)/6_final.odb flow/pce_views.tcl $(PCE_COMMON),\
+	    VIEW_CORNER=SS $(call pce_openroad,flow/pce_views.tcl) && \
+	    VIEW_CORNER=TT $(call pce_openroad,flow/pce_views.tcl) && \
+	    VIEW_CORNER=FF $(call pce_openroad,flow/pce_views.tcl))

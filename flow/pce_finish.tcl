@@ -1,0 +1,159 @@
+# ============================================================================
+# pce_finish.tcl
+# Block fill, final checks, parasitics and GDS
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+# ----------------------------------------------------------------------------
+# Load, slow and fast corners
+# ----------------------------------------------------------------------------
+
+read_db $build_dir/5_route.odb
+define_corners slow fast
+set flavours [kit_flavours [db_cell_names]]
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [concat [kit_libs $flavours SS] $macro_libs(SS)] { read_liberty -corner slow $lib }
+foreach lib [concat [kit_libs $flavours FF] $macro_libs(FF)] { read_liberty -corner fast $lib }
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, in every flavour used. Decap cells placed after
+# routing can break spacing to the wires over them.
+set fillers {}
+foreach flavour $flavours {
+    set tag [dict get {RVT R LVT L SLVT SL} $flavour]
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final checks
+# ----------------------------------------------------------------------------
+
+set failures {}
+if {![design_is_routed -verbose]} { lappend failures "nets left unrouted" }
+
+set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
+if {$antenna_nets != 0} { lappend failures "$antenna_nets nets with antenna violations" }
+
+set drc_report $build_dir/reports/5_route_drc.rpt
+if {![file exists $drc_report]} {
+    lappend failures "no router DRC report"
+} else {
+    set drc_markers [regexp -all {violation type} [exec cat $drc_report]]
+    puts "router DRC markers: $drc_markers"
+    if {$drc_markers} { lappend failures "$drc_markers router DRC markers" }
+}
+
+check_supplies
+
+# Every feed point that the sign-off configuration gives must lie on a wire
+# of its net on its layer, or the drop is judged on a grid fed elsewhere.
+set config [exec cat $project_root/signoff/pce.toml]
+set sources 0
+foreach net {VDD VSS} {
+    if {![regexp "sources\\.$net = \\\[(\[^=\]*)\\\](?:\n|$)" $config -> points]} {
+        lappend failures "no $net feed points in signoff/pce.toml"
+        continue
+    }
+    set shapes {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} { lappend shapes $box }
+        }
+    }
+    foreach {all layer x y} [regexp -all -inline {\["(\w+)", ([0-9.]+), ([0-9.]+)\]} $points] {
+        incr sources
+        set px [ord::microns_to_dbu $x]
+        set py [ord::microns_to_dbu $y]
+        set found 0
+        foreach box $shapes {
+            if {[[$box getTechLayer] getName] eq $layer && $px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} { set found 1; break }
+        }
+        if {!$found} { lappend failures "$net feed point $layer ($x, $y) is on no wire of $net" }
+    }
+}
+puts "feed points checked: $sources"
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of RC rules, so both corners read the same SPEF, each
+# on its own, ahead of the SDC, whose port budgets count from the mean
+# register arrival.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_constraints
+
+set report_file $build_dir/reports/6_final.rpt
+report_stage 6_final 0
+set report [open $report_file a]
+foreach corner {slow fast} {
+    puts $report [format "%-5s setup WNS  %8.1f ps" $corner [sta::worst_slack -corner $corner -max]]
+    puts $report [format "%-5s setup TNS  %8.1f ps" $corner [sta::total_negative_slack -corner $corner -max]]
+    puts $report [format "%-5s hold WNS   %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+    puts $report [format "%-5s hold TNS   %8.1f ps" $corner [sta::total_negative_slack -corner $corner -min]]
+}
+puts $report [format "slew violations  %d" [sta::max_slew_violation_count]]
+puts $report [format "cap violations   %d" [sta::max_capacitance_violation_count]]
+close $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report_file
+report_checks -path_delay min -group_path_count 10 -format end >> $report_file
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >> $report_file
+puts [exec cat $report_file]
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEFs relative to the DEF's folder, so the technology file
+# is written for that folder. A missing LEF there loses the vias with no more
+# than a warning.
+set gds_tech $build_dir/6_final.lyt
+set lefs [concat [kit_lefs $flavours] $macro_lefs]
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+    --template $platform_dir/KLayout/asap7.lyt \
+    --output $gds_tech \
+    --lef-files {*}$lefs \
+    --reference-dir $build_dir
+
+# The lanes come in as instances of the routed lane's own layout. Its
+# staging SRAMs have no layout and stay empty, as in the lane's GDS.
+set lane_gds $project_root/$::env(LANE_GDS)
+if {![file exists $lane_gds]} { error "no lane layout at $lane_gds" }
+set cell_gds {}
+foreach flavour $flavours {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $flavour]_220121a.gds
+}
+lappend cell_gds $lane_gds
+set ::env(GDS_ALLOW_EMPTY) fakeram7_64x256
+exec klayout -zz \
+    -rd design_name=[[ord::get_db_block] getName] \
+    -rd in_def=$build_dir/6_final.def \
+    -rd in_files=[join $cell_gds " "] \
+    -rd seal_file= \
+    -rd out_file=$build_dir/6_final.gds \
+    -rd tech_file=$gds_tech \
+    -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+puts "wrote $build_dir/6_final.gds"
+
+if {[llength $failures]} {
+    error "final checks failed: [join $failures {, }]"
+}

@@ -1,0 +1,158 @@
+# ============================================================================
+# pce_route.tcl
+# Block global route, repair and detailed route
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+# ----------------------------------------------------------------------------
+# Load, slow and fast corners
+# ----------------------------------------------------------------------------
+
+# Global routing with its repairs and detailed routing run in separate
+# sessions, so that detailed routing can be started again from the saved
+# global route.
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+
+read_db $build_dir/[expr {$step eq "global" ? "5_cts" : "5_1_global_route"}].odb
+define_corners slow fast
+set flavours [kit_flavours [db_cell_names]]
+source $platform_dir/liberty_suppressions.tcl
+foreach lib [concat [kit_libs $flavours SS] $macro_libs(SS)] { read_liberty -corner slow $lib }
+foreach lib [concat [kit_libs $flavours FF] $macro_libs(FF)] { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_constraints
+set_flow_dont_use
+source $platform_dir/setRC.tcl
+set_max_transition $macro_pin_slew [current_design]
+set_wire_rc -clock -layers {M5 M6 M7}
+
+# M8 and M9 carry only the grid.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+
+# The tree builder gives its root nets a double-spacing rule. Incremental
+# routing during repair then took such a net off an edge that it had never
+# counted, and stopped at a usage of 65535 (GRT-0228), so the rule is taken
+# off before the first route.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+puts "non-default rules taken off $cleared nets"
+
+pin_access
+global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $build_dir/reports/5_route_congestion.rpt \
+    -verbose
+
+proc corner_report {file} {
+    set report [open $file w]
+    foreach corner {slow fast} {
+        puts $report [format "%-5s setup WNS  %8.1f ps" $corner [sta::worst_slack -corner $corner -max]]
+        puts $report [format "%-5s setup TNS  %8.1f ps" $corner [sta::total_negative_slack -corner $corner -max]]
+        puts $report [format "%-5s hold WNS   %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+        puts $report [format "%-5s hold TNS   %8.1f ps" $corner [sta::total_negative_slack -corner $corner -min]]
+    }
+    puts $report [format "slew violations  %d" [sta::max_slew_violation_count]]
+    puts $report [format "cap violations   %d" [sta::max_capacitance_violation_count]]
+    close $report
+    report_checks -path_delay max -group_path_count 10 -format end >> $file
+    report_checks -path_delay min -group_path_count 10 -format end >> $file
+    report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >> $file
+    puts [exec cat $file]
+}
+
+if {$step eq "global"} {
+
+    # ------------------------------------------------------------------------
+    # Repair on routed parasitics
+    # ------------------------------------------------------------------------
+
+    estimate_parasitics -global_routing
+    corner_report $build_dir/reports/5_route_global_before.rpt
+
+    # The repairs run on the parasitics of the first route, without
+    # incremental routing. Incremental hold repair took 25 minutes for 385
+    # buffers, and the incremental route after it overflowed (GRT-0116),
+    # where a fresh route of the same placement did not.
+    #
+    # Reconvergence pessimism removal stalls repair_timing, so it is off
+    # while setup is repaired and the clock paths are left underated. The
+    # setup margin stands in for the OCV of the unshared clock paths.
+    set setup_margin 15
+    set hold_margin  2
+    set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+    repair_design {*}$wire_limit
+    sta::set_crpr_enabled 0
+    foreach side {-early -late} {
+        set_timing_derate $side -clock -cell_delay 1.0
+        set_timing_derate $side -clock -net_delay 1.0
+    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_repair_utilization -verbose
+
+    set_timing_derate -early -clock -cell_delay 0.95
+    set_timing_derate -early -clock -net_delay  0.95
+    set_timing_derate -late  -clock -cell_delay 1.05
+    set_timing_derate -late  -clock -net_delay  1.05
+    sta::set_crpr_enabled 1
+
+    # Hold is repaired with the derates back on, in HB1 cells only, as in
+    # the second pass after the tree. The flow's list bars them with the
+    # weak *xp* cells, so they are offered here alone.
+    set_dont_use [get_lib_cells {*/BUF* */HB*}]
+    unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_R]
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization -verbose
+    unset_dont_use [get_lib_cells */BUF*]
+    set_flow_dont_use
+
+    # A second setup pass keeps the derates and leaves only reconvergence
+    # pessimism removal off, so it errs on the safe side.
+    sta::set_crpr_enabled 0
+    repair_timing -setup -repair_tns 100 -max_utilization $max_repair_utilization -verbose
+    sta::set_crpr_enabled 1
+
+    detailed_placement
+    check_placement -verbose
+    global_route \
+        -congestion_iterations 50 \
+        -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt \
+        -verbose
+    estimate_parasitics -global_routing
+
+    check_antennas -report_file $build_dir/reports/5_route_antennas_global.rpt
+    save_stage 5_1_global_route
+    corner_report $build_dir/reports/5_route_global.rpt
+
+    # Detailed routing starts only from a global route that nearly meets
+    # timing. The setup bar allows for the lane scan outputs, whose own
+    # drive leaves 40 to 55 ps missing on the 300 um to the south edge.
+    set worst_setup [sta::worst_slack -corner slow -max]
+    set worst_hold  [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+    if {$worst_setup < -60 || $worst_hold < -10} {
+        error [format "global route leaves setup at %.1f ps and hold at %.1f ps" $worst_setup $worst_hold]
+    }
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $build_dir/reports/5_route_drc.rpt \
+    -output_maze $build_dir/reports/5_route_maze.log \
+    -save_guide_updates \
+    -verbose 1
+
+check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+
+save_stage 5_route
