@@ -56,13 +56,13 @@ B1   6,200 lane flops do not fit 12       serious   16 chains a lane, set again 
 B2   26,000 cells and two SRAMs fill an   serious   The lane is 84 by 168 um and the block   ``scripts/check_floorplan.tcl``
      80 by 160 um lane to about 56% and             204 by 344 um, both set again after the
      leave no room for halos.                       first synthesis.
-B3   Spine and lane each take half of     serious   The lane takes 150 ps on each side (714  flat timing across both levels,
-     the 889 ps cycle, so paths that                ps port delays) and uncertainty, skew    not run yet
-     meet both budgets fail flat by                 and OCV are set aside, leaving 436 ps
+B3   Spine and lane each take half of     serious   The lane takes 150 ps on each side (714  ``scripts/flat_timing.tcl``, run
+     the 889 ps cycle, so paths that                ps port delays) and uncertainty, skew    R07: setup -65.7 ps on scan paths,
+     meet both budgets fail flat by                 and OCV are set aside, leaving 436 ps    hold -14.9 ps at FF, both open
      about 150 ps.                                  for the spine and the hop.
-B4   A 25 fF SRAM clock pin hung on an    minor     Each SRAM clock pin gets its own leaf    the clock-arrival report, not run
-     existing leaf delays that leaf's               buffer, balanced to the register mean.   yet
-     flops by about 37 ps.
+B4   A 25 fF SRAM clock pin hung on an    minor     Each SRAM clock pin gets its own leaf    ``scripts/clock_report.tcl``, run
+     existing leaf delays that leaf's               buffer, balanced to the register mean.   R06: the pins at -1.6 and +15.0 ps
+     flops by about 37 ps.                                                                   from the register mean
 B5   The quadrant edge carries 1,058      minor     The count is corrected.                  ``scripts/check_floorplan.tcl``
      pins, not 1,056.
 ==== ==================================== ========= ======================================== ====================================
@@ -98,8 +98,9 @@ S4   Initial credits sent while the mesh  serious   The engine holds its initial
 ==========================
 
 The changes made after the plan review (the single dependency bit, the shared
-fill read port with its registered grant, and the retirement of a line with a
-destination error) were reviewed in the same way. Deadlock, starvation, lost
+fill read port with its registered grant, the retirement of a line with a
+destination error, and the balance of the block's clock tree) were reviewed
+in the same way. Deadlock, starvation, lost
 or overwritten fill beats, the fill credit count and entry reuse were worked
 through cycle by cycle, and no fault was found in the design. The findings
 are given in the following table.
@@ -107,10 +108,10 @@ are given in the following table.
 ==== ==================================== ========= ======================================== ====================================
 ID   Failing case                         Severity  Fix                                      Covered by
 ==== ==================================== ========= ======================================== ====================================
-R1   The engine's quadrant commands stay  serious   The slice clears its holds at edge 3     not covered: the bench's tag model
-     live until cycle 3 of a reset, and             after the edge that first samples        counts no command in those cycles
-     a slice that clears its holds at               ``rst_n`` low, and evicts no held        and holds every location through the
-     edge 0 can give a location away                location before then (interface,         reset, so it does not check the rule
+R1   The engine's quadrant commands stay  serious   The slice clears its holds at edge 3     ``test=reset``, whose tag model keeps
+     live until cycle 3 of a reset, and             after the edge that first samples        holds past edge 0, has each command
+     a slice that clears its holds at               ``rst_n`` low, and evicts no held        of cycles 0 to 3 remove one and
+     edge 0 can give a location away                location before then (interface,         clears them at edge 3 (run R08)
      before the engine's write reaches              section 6.1).
      it.
 R2   The interface stated the final       minor     The rule now names every accepted        the reference model, which already
@@ -118,5 +119,11 @@ R2   The interface stated the final       minor     The rule now names every acc
      descriptors that completed done,               applied (interface, section 5.1).
      which a source error in a failed
      descriptor contradicts.
+R3   The spine's registers balanced to    serious   The spine's mean is matched to the       ``scripts/flat_clocks.tcl`` and
+     the lanes' mean at SS arrive 17 ps             lanes' at FF and lies about 18 ps late   ``scripts/flat_timing.tcl``, run R07:
+     early at FF, because the lane trunk            at SS, inside the skew limits            skew 73.8 ps in the spine and 83.5 ps
+     slows less from FF to SS than the              (specification, section 5.1).            across pass, lane-to-spine hold
+     spine tree, and 1,820 quadrant                                                          -14.9 ps at FF is open
+     inputs then miss hold.
 ==== ==================================== ========= ======================================== ====================================
 

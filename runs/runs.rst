@@ -20,10 +20,15 @@ R03    pce        bench, mutants   -            -            -      -         - 
 R04    pce_lane   global route     -29.1        -5,961       -5.6   0         -     8,561 (54.8%)      r04
 R05    pce_lane   sign-off         -40.0        -1,811       -16.9  0         0     8,844 (56.6%)      r05
 R06    pce_lane   sign-off         -1.9         -4.1         -28.0  0         0     8,812 (51.4%)      r06
+R07    pce        sign-off         -52.3        -890.9       -4.7   0         0     -                  r07
+R07    flat       flat timing      -65.7        -2,336       -14.9  -         -     -                  r07
 R08    both       bench, mutants   -            -            -      -         -     -                  r08
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
-for lanes. The layout pictures are ``pce_lane_place.png`` and
-``pce_place.png``, drawn by ``scripts/layout_png.py`` from the placed
+for lanes. The block's TNS of R07 is the flow's own final report, the rest
+of its row sign-off's. The layout pictures are ``pce_lane_route.png`` (R06)
+and ``pce_route.png`` (R07), drawn from the GDS with M4 to M7 shown, and
+``pce_lane_place.png`` and ``pce_place.png``, drawn by
+``scripts/layout_png.py`` from the placed
 databases.
