@@ -1,4 +1,13 @@
 name,figure,value
+pce,cell_area_um2,4646.43
+pce,core_area_um2,78444.5
+pce,die_area_um2,79072.8
+pce,hold_slack_ns,-0.004689
+pce,period_ns,0.889
+pce,power_mw,10.8347
+pce,setup_slack_ns,-0.052304
+pce,synth_cells,21653
+pce,wire_length_um,303495
 pce_lane,bench_hit_lines_per_kcycle,500
 pce_lane,bench_read_data_to_write_cycles,4
 pce_lane,bench_tag_hit_to_read_cycles,5
