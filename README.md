@@ -46,7 +46,7 @@ SRAM's typical-only view are estimates.
 | Lane utilization | 52% | 51.4% routed | R06 |
 | Top channels | at most 12 um | 4.00 to 4.09 um | R07 |
 | Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane **0.56%** on VSS; block 1.37% on VDD, 0.88% on VSS | R06, R07 |
-| Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); all 32 chains shift in `scripts/scan_shift.sh` | R02 |
+| Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); the 16 chains of the routed lane and the spine's 16 in the routed block shift in `scripts/scan_shift.sh` | R02, R06, R07 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | R08 |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | R08 |
 
