@@ -10,8 +10,9 @@ PCE_COMMON    := flow/common.tcl flow/pce_settings.tcl constraints/pce_func.sdc 
                  $(LANE_VIEW_DIR)/pce_lane.lef $(LANE_VIEW_DIR)/pce_lane_slow.lib \
                  $(LANE_VIEW_DIR)/pce_lane_typical.lib $(LANE_VIEW_DIR)/pce_lane_fast.lib
 
-# The routed lane's layout, merged into the block's GDS.
-LANE_GDS ?= build/pce_lane/6_final.gds
+# The routed lane's layout, merged into the block's GDS. A saved lane keeps
+# its GDS beside its views, and the lane's own final stage writes it apart.
+LANE_GDS ?= $(if $(wildcard $(LANE_VIEW_DIR)/pce_lane.gds),$(LANE_VIEW_DIR)/pce_lane.gds,build/pce_lane/6_final.gds)
 export LANE_GDS
 
 # ----------------------------------------------------------------------------
