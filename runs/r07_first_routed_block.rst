@@ -82,8 +82,8 @@ recorded figures to compare (``record``). A later run with ``--only`` and
 ==============
 
 The lane's figures inside the block are those of R05, which missed hold
-and slew by itself. The block's views were written outside make, so their
-stamp is missing and ``make pce-views-final`` writes them again. The
-feed-point check of the finishing stage was not seen to fail on a bad
+and slew by itself. The block's final stage and views were written again
+by make afterwards (``make pce-views-final LANE_VIEW_DIR=build/pce_lane/views_r05``),
+which gave the same database and netlist. The feed-point check of the finishing stage was not seen to fail on a bad
 input. The GDS merge adds the lane's copies of the standard cells over the
 kit's, so the shapes are drawn twice.

@@ -84,8 +84,7 @@ edge or repeaters on M7. The block must then be rebuilt on the lane of R06.
   those that the block was assembled from. `LANE_VIEW_DIR` and
   `SIGNOFF_LANE_DB` must be set together.
 - Hold buffers are counted by the instance name prefix `hold`.
-- The block's GDS merge draws the lane's standard cells twice. The block's
-  views of R07 were written outside make.
+- The block's GDS merge draws the lane's standard cells twice.
 - The staging SRAM has a typical view only, so every figure on its paths is
   an estimate, and the block's power counts the lanes only through their
   Liberty views.
