@@ -99,3 +99,15 @@ max    = 6
 [[goal]]
 figure = "bench_read_data_to_write_cycles"
 max    = 6
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Bounding box of the notched block: two lanes of 93.58 um, the 28 um spine
+# column and two 4 um channels across (223.2 um); two lanes of 186.30 um and
+# three 4 um channels down (384.6 um); about 85,830 um2, with about 1% for
+# the closure changes.
+[[goal]]
+figure = "die_area_um2"
+max    = 86500

@@ -37,3 +37,13 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The lane outline at 52% utilization: 93.58 x 186.30 um, about 17,430 um2,
+# with about 1% for the closure changes to the grid and the clock tree.
+[[goal]]
+figure = "die_area_um2"
+max    = 17600
