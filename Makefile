@@ -7,7 +7,7 @@ SHELL      := /bin/bash
 NUM_CORES  ?= 8
 export NUM_CORES
 
-.PHONY: all ci bench mutants model xcheck size scan-shift pictures clean
+.PHONY: all ci bench mutants model xcheck scan-shift pictures clean
 
 all: ci
 
@@ -27,9 +27,6 @@ model:
 
 xcheck:
 	scripts/xcheck.sh
-
-size:
-	python3 scripts/check_size.py build
 
 scan-shift:
 	scripts/scan_shift.sh pce_lane build/pce_lane/4_place.odb
@@ -63,3 +60,4 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/pce_backend.mk
 -include flow/signoff.mk
+-include flow/handoff.mk

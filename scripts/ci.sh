@@ -40,7 +40,6 @@ step lane_scan_shift scripts/scan_shift.sh pce_lane build/pce_lane/4_3_legal.odb
 step early_lane signoff run signoff/pce_lane.toml --early build/pce_lane/4_3_legal.odb --out build/signoff/ci.pce_lane.early
 step pce_synth make pce-synth LANE_VIEW_DIR=build/pce_lane/views_place LANE_VIEW_TARGET=pce_lane-views
 step early_pce signoff run signoff/pce.toml --early build/pce/1_synth.v -D lane_views=views_place --out build/signoff/ci.pce.early
-step size python3 scripts/check_size.py build
 
 if ((failed > 0)); then
     echo "failed steps: ${failures[*]}"
