@@ -44,7 +44,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 9,
+  "seconds": 11,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",

@@ -11,6 +11,33 @@ set block [ord::get_db_block]
 set top   [$block getName]
 
 # ----------------------------------------------------------------------------
+# Chains of a hardened child
+# ----------------------------------------------------------------------------
+
+# A child traced beforehand from its own database (SCAN_CHILD) is simulated
+# from its netlist, and its chains are followed through it.
+set child ""
+set child_chains [dict create]
+set child_flops  [dict create]
+if {[info exists ::env(SCAN_CHILD)] && $::env(SCAN_CHILD) ne ""} {
+    set table [open $::env(SCAN_CHILD)/chains.txt]
+    foreach line [split [read $table] "\n"] {
+        switch [lindex $line 0] {
+            top   { set child [lindex $line 1] }
+            chain { dict set child_chains [lindex $line 1] [lrange $line 2 4] }
+        }
+    }
+    close $table
+    set table [open $::env(SCAN_CHILD)/flops.txt]
+    foreach line [split [read $table] "\n"] {
+        if {[llength $line] >= 3} {
+            dict lappend child_flops [lindex $line 0] [lrange $line 1 2]
+        }
+    }
+    close $table
+}
+
+# ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
 
@@ -23,7 +50,9 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-if {[llength $physical]} {
+if {[info exists ::env(SCAN_TRACE_ONLY)]} {
+    # A child's netlist comes from its views, so only its chains are needed.
+} elseif {[llength $physical]} {
     write_verilog -remove_cells $physical $out_dir/netlist.v
 } else {
     write_verilog $out_dir/netlist.v
@@ -115,6 +144,7 @@ set scan_inputs [lsort -command {apply {{a b} {expr {[bit_index [$a getName]] - 
 set errors {}
 set chains {}
 set boxed {}
+set through {}
 set on_chain [dict create]
 set reached_outputs [dict create]
 
@@ -145,10 +175,38 @@ foreach input $scan_inputs {
                 set state done
             }
             box {
-                set state box
                 set inst [[$object getInst] getName]
                 set pin  [[$object getMTerm] getName]
-                set back_pin "scan_out\[[bit_index $pin]\]"
+                set child_bit [bit_index $pin]
+                if {[[[$object getInst] getMaster] getName] eq $child} {
+                    if {![dict exists $child_chains $child_bit]} {
+                        lappend errors "chain $bit enters $inst/$pin, which starts no traced chain of $child"
+                        set state broken
+                        break
+                    }
+                    lassign [dict get $child_chains $child_bit] child_end child_length child_parity
+                    foreach flop [dict get $child_flops $child_bit] {
+                        lassign $flop name flop_parity
+                        if {[dict exists $on_chain $inst/$name]} {
+                            lappend errors "chain $bit: $inst/$name is reached twice"
+                            set state broken
+                            break
+                        }
+                        dict set on_chain $inst/$name $bit
+                        lappend flops [list $name [expr {$parity ^ $flop_parity}] $inst]
+                    }
+                    if {$state ne "open"} break
+                    lappend through [list $bit $inst $child_bit]
+                    set parity [expr {$parity ^ $child_parity}]
+                    set net [[[$object getInst] findITerm "scan_out\[$child_end\]"] getNet]
+                    if {$net eq "NULL"} {
+                        lappend errors "chain $bit: $inst/scan_out\[$child_end\] is open"
+                        set state broken
+                    }
+                    continue
+                }
+                set state box
+                set back_pin "scan_out\[$child_bit\]"
                 set source [scan_source $bit]
                 if {$source ne "$inst/$back_pin"} {
                     lappend errors "chain $bit enters $inst/$pin, but scan_out\[$bit\] is driven by $source"
@@ -165,7 +223,7 @@ foreach input $scan_inputs {
                 }
                 dict set on_chain [$object getName] $bit
                 set parity [expr {$parity ^ 1}]
-                lappend flops [list [$object getName] $parity]
+                lappend flops [list [$object getName] $parity ""]
                 set net [[$object findITerm QN] getNet]
                 if {$net eq "NULL"} {
                     lappend errors "chain $bit: QN of [$object getName] is open"
@@ -210,6 +268,9 @@ foreach chain $chains {
     lassign $chain bit end_bit parity flops
     puts $table "chain $bit $end_bit [llength $flops] $parity"
 }
+foreach item $through {
+    puts $table "through $item"
+}
 foreach error $errors {
     puts $table "error $error"
 }
@@ -219,18 +280,25 @@ close $table
 # backslashes that odb keeps before brackets.
 set probes [open $out_dir/probes.vh w]
 set parities [open $out_dir/flops.hex w]
+set names [open $out_dir/flops.txt w]
 set index 0
 foreach chain $chains {
     foreach flop [lindex $chain 3] {
-        lassign $flop name parity
+        lassign $flop name parity inst
         set escaped [string map {\\ {}} $name]
-        puts $probes "assign probe\[$index\] = dut.\\$escaped .QN;"
+        if {$inst eq ""} {
+            puts $probes "assign probe\[$index\] = dut.\\$escaped .QN;"
+        } else {
+            puts $probes "assign probe\[$index\] = dut.$inst.\\$escaped .QN;"
+        }
         puts $parities $parity
+        puts $names "[lindex $chain 0] $escaped $parity $inst"
         incr index
     }
 }
 close $probes
 close $parities
+close $names
 
 # ----------------------------------------------------------------------------
 # Black-box views
@@ -241,7 +309,7 @@ set shells [open $out_dir/boxes.v w]
 set written {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+    if {![$master isBlock] || [string match fakeram* [$master getName]] || [$master getName] eq $child} continue
     if {[$master getName] in $written} continue
     lappend written [$master getName]
     set buses [dict create]

@@ -140,6 +140,7 @@ module pce_tb;
   bit [23:0]       next_rsp_data;
   bit [511:0]      next_rd_data [4];
   bit [79:0]       next_scan_in;
+  longint          scan_pulse_cycle;
 
   // Directed cases
   int              stalls;
@@ -207,7 +208,7 @@ module pce_tb;
 
   task automatic apply_inputs();
     rst_n           = reset_next;
-    scan_en         = 1'b0;
+    scan_en         = cycle == scan_pulse_cycle;
     scan_in         = next_scan_in;
     mesh_req_valid  = next_req_valid;
     mesh_req_data   = next_req_data;
@@ -243,6 +244,12 @@ module pce_tb;
     bit early;
 
     set_cycle(cycle);
+
+    // Scan inputs take fresh random values in every cycle of every run, so
+    // any result that depends on them differs from the reference model.
+    // A run with +scan_pulse raises scan_en for one cycle and must fail here.
+    functional_mode : assert (scan_en === 1'b0)
+      else $error("scan_en is %b in cycle %0d of a functional run", scan_en, cycle);
 
     // Partners sample the reset at the same edge as the engine
     if (!rst_n && !in_reset) begin
@@ -322,7 +329,7 @@ module pce_tb;
                next_mrd_credit, next_cpl_credit);
     for (int quadrant = 0; quadrant < 4; quadrant++)
       next_rd_data[quadrant] = quad.read_data(quadrant, cycle + 1);
-    next_scan_in = {random.next32(), random.next64()};
+    next_scan_in = 80'({random.next32(), random.next64()});
     tag.evict_one();
     set_cycle(cycle);
   endfunction
@@ -1283,44 +1290,48 @@ module pce_tb;
     tag.dst_delay        = 0;
     tag.src_error_chance = 0;
 
-    // One failed line in each descriptor, in every tracker entry of lane 0
+    // One failed line in each descriptor, in every tracker entry of every lane
     mesh.fill_delay_min = 1;
     mesh.fill_delay_max = 4;
-    for (int position = 0; position < 16; position++) begin
-      failure_round(position, 1'b0);
-      failure_round(position, 1'b1);
-    end
+    for (int lane = 0; lane < 4; lane++)
+      for (int position = 0; position < 16; position++) begin
+        failure_round(lane, position, 1'b0);
+        failure_round(lane, position, 1'b1);
+      end
     finish_test();
   endtask
 
-  // Two copies whose lane 0 lines all miss and wait for held fills, so the
-  // first copy holds entries 0 to 15 of lane 0 and the second entries 16 to
-  // 31. The line at the given lane 0 position is the only failed line of
-  // each copy, one by a destination error and the other by a fill beat of
-  // the wrong generation, so each completion reports exactly one entry.
-  task automatic failure_round(int position, bit stale_first);
+  // Two copies whose lines in the given lane all miss and wait for held
+  // fills, while the other lanes hit, so the first copy holds entries 0 to
+  // 15 of the lane and the second entries 16 to 31. The line at the given
+  // position of the lane is the only failed line of each copy, one by a
+  // destination error and the other by a fill beat of the wrong generation,
+  // so each completion reports exactly one entry.
+  task automatic failure_round(int lane, int position, bit stale_first);
     bit [34:0]  source [2];
     bit [34:0]  destination [2];
     bit         stale;
+    int         failed;
 
+    failed = 4 * position + lane;
     for (int copy = 0; copy < 2; copy++) begin
       source[copy]      = fresh_page();
       destination[copy] = fresh_page();
       for (int index = 0; index < 64; index++)
-        if (index % 4 != 0)
+        if (index % 4 != lane)
           tag.preload(line_of(source[copy], index));
       stale = (copy == 0) == stale_first;
       if (!stale)
-        tag.dst_error_at[line_of(destination[copy], 4 * position)] = 1'b1;
+        tag.dst_error_at[line_of(destination[copy], failed)] = 1'b1;
       mesh.hold_page[source[copy]] = 1'b1;
       send(descriptor(source[copy], destination[copy]));
     end
-    wait_held(0, 32, 4000);
+    wait_held(lane, 32, 4000);
 
     for (int copy = 0; copy < 2; copy++) begin
       stale = (copy == 0) == stale_first;
-      if (stale && !mesh.stale_beat(line_of(source[copy], 4 * position), cycle + 2))
-        bench_error($sformatf("no memory read of line %0d waits for a beat of the wrong generation", 4 * position));
+      if (stale && !mesh.stale_beat(line_of(source[copy], failed), cycle + 2))
+        bench_error($sformatf("no memory read of line %0d waits for a beat of the wrong generation", failed));
     end
     wait_cycles(30);
     for (int copy = 0; copy < 2; copy++)
@@ -1802,7 +1813,9 @@ module pce_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.889;
     if (!$value$plusargs("cycles=%d", cycle_limit))
-      cycle_limit = 60000;
+      cycle_limit = 100000;
+    if (!$value$plusargs("scan_pulse=%d", scan_pulse_cycle))
+      scan_pulse_cycle = -1;
 
     high_time   = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
     low_time    = period_ns - high_time;
