@@ -10,4 +10,5 @@ system cache, built in ASAP7 for 1.125 GHz.
 
    spec
    interface
+   integration
    design_review

@@ -115,3 +115,30 @@ own-checks-fail:
 	@cat $(BAD_DIR)/results.txt
 	@if grep -q '^FAIL' $(BAD_DIR)/results.txt; then echo "OWN CHECKS FAIL: a check passed a bad input"; exit 1; fi
 	@echo "OWN CHECKS PASS: every new check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Lane port budgets
+# ----------------------------------------------------------------------------
+
+# The budget table of the integration notes against the lane's SDCs, then
+# against a copy of the functional SDC with the spine input budget changed,
+# on which the check must fail.
+BUDGET_DIR ?= build/own_checks/budgets
+
+.PHONY: check-budgets
+
+check-budgets:
+	python3 scripts/check_budgets.py
+	@mkdir -p $(BUDGET_DIR)
+	sed -E 's/-max [0-9.]+ (\$$spine_inputs)/-max 1 \1/' constraints/pce_lane_func.sdc > $(BUDGET_DIR)/pce_lane_func_changed.sdc
+	@if cmp -s constraints/pce_lane_func.sdc $(BUDGET_DIR)/pce_lane_func_changed.sdc; then \
+	    echo "FAIL check_budgets: the copy has no spine input budget to change"; exit 1; \
+	fi
+	@python3 scripts/check_budgets.py --func-sdc $(BUDGET_DIR)/pce_lane_func_changed.sdc > $(BUDGET_DIR)/changed.log; \
+	status=$$?; \
+	grep '^FAIL' $(BUDGET_DIR)/changed.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL func_spine_input_max ' $(BUDGET_DIR)/changed.log; then \
+	    echo "PASS check_budgets failed on the changed budget as it must (exit $$status)"; \
+	else \
+	    echo "FAIL check_budgets did not fail on the changed budget (exit $$status)"; exit 1; \
+	fi

@@ -1,0 +1,460 @@
+============================
+Bajada-PCE integration notes
+============================
+
+1. Design
+=========
+
+Bajada-PCE is delivered as the block ``pce``, built in ASAP7 for 1.125 GHz
+(889 ps). The block holds a spine of top-level logic and four instances of
+the hardened lane partition ``pce_lane``, which share one layout, one clock
+tree and one set of timing views. The chip integrates the block through its
+abstract, its timing views at SS, TT and FF, its netlist, its extracted
+parasitics and its constraints for each mode. Function, packet formats and
+ordering rules are given in Bajada-PCE specification and Bajada-PCE
+interface and behaviour, and are not repeated here.
+
+The design is not signed off. Lane figures come from run R06, whose views
+are the current hand-off of the lane. Block figures come from run R07, which
+was assembled from the smaller lane of run R05 (section 4). Every figure on
+a path through a staging SRAM rests on the typical-only view of the SRAM and
+is an estimate.
+
+2. Lane partition abstract
+==========================
+
+2.1 Outline and orientation
+---------------------------
+
+The lane of R06 is 93.582 × 186.300 um, with its core 0.54 um inside each
+edge. It is drawn with its outward edge, which faces the data-array
+quadrant, to the west and its spine-facing edge to the east. The placement
+of the four instances in R07, which holds the lane of R05 (89.424 ×
+177.930 um), is given in the following table.
+
+=========== =========== =================== =========== =================
+Instance    Position    Origin (um)         Orientation Spine-facing edge
+=========== =========== =================== =========== =================
+``u_lane0`` north-west  (3.996, 186.048)    R0 (N)      east
+``u_lane1`` north-east  (121.446, 186.048)  MY (FN)     west
+``u_lane2`` south-west  (3.996, 4.032)      R0 (N)      east
+``u_lane3`` south-east  (121.446, 4.032)    MY (FN)     west
+=========== =========== =================== =========== =================
+
+The following rules hold for every instance.
+
+* The block uses R0 and MY only. MY mirrors the lane about its vertical
+  axis, so every pin keeps its height and the pins keep their order along
+  each edge. The quadrant pins of ``u_lane1`` and ``u_lane3`` therefore face
+  the block's east edge, and in every instance all other pins face the
+  spine.
+* The north pair is not flipped about the horizontal axis. Its fill pins
+  lie near the notch, and no spine-to-lane hop exceeds about 170 um
+  (Bajada-PCE specification, section 7.4).
+* The x origin of an instance must be a multiple of the 0.054 um site,
+  and its y origin a multiple of 0.192 um, the least common multiple of the
+  M4 (0.048 um) and M6 (0.064 um) track pitches. Every lane pin is on a
+  horizontal layer, so the y rule puts every pin on a block track. The
+  detailed router cannot reach pins that are 18 or 30 nm off their tracks.
+* The clock pin is at the middle of the spine-facing edge in both
+  orientations, so the clock trunk of the block reaches the four pins over
+  equal lengths.
+* A lane does not know its index. The spine adds the lane bits to every
+  address and tag that it forwards (Bajada-PCE specification, section 6.1).
+
+2.2 Pins
+--------
+
+Every signal pin is one rectangle at the edge of the lane, 0.084 × 0.024 um
+on M4 or 0.070 × 0.032 um on M6. Pins take every other routing track of their
+layer, so neighbouring pins on one layer are at least 0.096 um (M4) or
+0.128 um (M6) apart. The pin groups of R06 are given in the following
+table, with the span measured from the south edge of the lane and the pitch
+given as the closest spacing on each layer.
+
+================================== === ===== ============ ================= ======= ============
+Pins                               Dir Count Edge         Span (um)         Layers  Pitch (um)
+================================== === ===== ============ ================= ======= ============
+``quad_rd_data``                   in  512   outward      58.76 to 137.39   M4, M6  0.096, 0.128
+``quad_wr_data``                   out 512   outward      41.00 to 114.70   M4, M6  0.096, 0.128
+``quad_rd_cmd*``, ``quad_wr_cmd*`` out 34    outward      87.95 to 98.70    M4, M6  0.288, 0.128
+``line_*``                         in  99    spine-facing 3.98 to 62.61     M4, M6  0.480, 0.448
+``dst_*``                          in  18    spine-facing 45.28 to 63.08    M4      0.480
+``retire_*``                       out 4     spine-facing 65.23 to 76.37    M6      3.712
+``rst_n``                          in  1     spine-facing 82.00             M6
+``clk``                            in  1     spine-facing 93.13             M4
+``scan_en``, ``scan_in``           in  17    spine-facing 100.96 to 122.60  M4      0.672
+``scan_out``                       out 16    spine-facing 111.08 to 121.26  M4      0.672
+``fill_*`` but ``fill_credit``     in  265   spine-facing 123.04 to 182.46  M4, M6  0.144, 0.320
+``fill_credit``                    out 1     spine-facing 150.59            M4
+``miss_*`` but ``miss_credit``     out 47    spine-facing 123.22 to 156.11  M6      0.320
+``miss_credit``                    in  1     spine-facing 152.46            M6
+================================== === ===== ============ ================= ======= ============
+
+The lane has 1,528 signal pins. With 32 tracker entries ``miss_entry[5]`` is
+always 0.
+
+2.3 Port budgets
+----------------
+
+The port delays of the lane are given in the following table, in ps after
+the mean register arrival, for the port groups of the lane constraints. The
+reference is the register whose clock arrives nearest the mean at every
+corner. The ``spine`` group holds every port outside ``quad`` and ``scan``
+except ``clk``. The delays are derived in Bajada-PCE specification, section
+8.3. ``make check-budgets`` fails when this table and the lane constraints
+differ.
+
+====== ======= ============================================= ========= ========= ========== ==========
+Mode   Group   Ports                                         Input max Input min Output max Output min
+====== ======= ============================================= ========= ========= ========== ==========
+func   quad    ``quad_rd_data`` in, ``quad_rd_cmd*`` and     500       0         420        0
+               ``quad_wr_*`` out
+func   spine   ``line_*``, ``dst_*``, ``fill_*``,            714       20        714        0
+               ``miss_*``, ``retire_*``, ``rst_n``
+func   scan    ``scan_en`` and ``scan_in`` in, ``scan_out``  445       0         445        0
+               out
+shift  all     every port but ``clk``                        2000      0         2000       0
+====== ======= ============================================= ========= ========= ========== ==========
+
+In functional mode the scan group binds no path. ``scan_en`` is held at 0,
+and the paths from ``scan_in`` and to ``scan_out`` are false, because a scan
+input then reaches only deselected scan-data pins and a scan output carries
+nothing that a partner samples. Shift mode times the scan ports with every
+other port.
+
+2.4 Hold budget of the spine-facing inputs
+------------------------------------------
+
+The minimum input delay of the ``spine`` group (section 2.3) is the hold
+budget of the lane, 20 ps. It is the earliest time after the mean clock
+arrival at which a new value can reach a spine-facing input pin. The spine
+can promise no more than the minimum clock-to-output of its register at FF
+plus the minimum delay of the hop to the lane pin. The clock-to-output of
+``SDFHx1_ASAP7_75t_L`` at FF is at least 26.8 ps at the lightest load and
+input slew of its table, or 25.5 ps with the 5% early derate, which leaves
+5 ps for a spine register that is clocked before the lanes' mean. The lane
+meets hold inside the budget.
+
+The spine guarantees the budget as follows.
+
+* Every spine-to-lane signal leaves a spine register (Bajada-PCE
+  specification, section 6.1), so its earliest arrival at the lane pin is
+  made of the clock-to-output of that register and the hop alone.
+* The block tree places the mean register arrival of the spine on that of
+  the lanes at FF (Bajada-PCE specification, section 5.1). At SS the spine
+  is about 25 ps later than the lanes (R07), which adds to the hold margin
+  there.
+* Flat hold timing across both levels at SS and FF checks each path on the
+  real layout (``scripts/flat_timing.tcl``).
+
+The lane of R06 was signed off with this budget at 0 ps. It missed hold on
+709 spine-facing input registers at FF, by up to 28.0 ps. The reference
+register of the budget shares only the clock port with the capturing
+register, so the hold check at FF carries about 14 ps of OCV on the two
+clock paths, and the lane's setup at SS left no room for delay cells of that
+size.
+
+2.5 Drivers and loads
+---------------------
+
+The lane constraints drive every input except ``clk`` with
+``BUFx2_ASAP7_75t_R`` and load every output with 4 fF, in both modes. The
+sign-off of the lane drives ``clk`` with the same buffer. The timing views
+are written with ``clk`` undriven, because the view would otherwise add the
+buffer's delay to every arc, so at the block the pin is driven by the
+clock trunk of the block. The pin capacitances of the timing views of R06 are
+given in the following table.
+
+============ ============ ============ ============
+Pins         SS (fF)      TT (fF)      FF (fF)
+============ ============ ============ ============
+``clk``      8.65         8.83         9.10
+inputs       0.39 to 2.27 0.40 to 2.28 0.42 to 2.31
+outputs      0.07 to 1.00 0.07 to 1.00 0.07 to 1.00
+============ ============ ============ ============
+
+2.6 Clock pin and insertion delay
+---------------------------------
+
+The clock pin is on M4 at the middle of the spine-facing edge. The lane
+tree runs from it to every flop and to both SRAM clock pins, which have
+leaves of their own balanced to the register mean (Bajada-PCE
+specification, section 5.1). Its insertion delay at each corner of R06 is
+given in the following table. The earliest and latest arrivals are the
+timing views' clock tree paths from the undriven pin (rising edge), and they
+carry the 5% OCV derates. The mean is the mean register arrival of sign-off,
+which is the reference of the port budgets, with ``clk`` driven by
+``BUFx2_ASAP7_75t_R``.
+
+====== ============= ============ ===========
+Corner Earliest (ps) Latest (ps)  Mean (ps)
+====== ============= ============ ===========
+SS     153.6         227.5        227.0
+TT     114.0         176.9        164.7
+FF     92.2          151.8        130.9
+====== ============= ============ ===========
+
+The clock report of the lane alone (R06) reads the undriven pin at SS without
+OCV. It gives arrivals from 160.7 to 217.9 ps with a mean of 185.1 ps and a
+skew of 57.2 ps, and the two SRAM clock pins at 183.6 and 200.1 ps.
+
+2.7 Supply pins
+---------------
+
+The supply pins of the lane are its M6 straps, 35 for ``VDD`` and 35 for
+``VSS``. Each is 0.288 um wide and spans the core (x from 0.540 to 93.042
+um). There is one pair every 5.4 um, with each ``VSS`` strap 0.384 um below
+its ``VDD`` strap. The M1 and M2 rails and the M5 straps beneath stay inside
+the lane.
+
+The top must connect every M6 strap to its own grid from M7. The block does
+so with M7 straps (section 3.7) that cross every lane strap, and with M6 to
+M7 vias at a cut pitch of 0.078 um, because the default via arrays break
+the cut spacing rule above M6. The share of the static drop taken by the
+lane is 0.5% per rail, measured from these pins.
+
+2.8 Blockages and layers
+------------------------
+
+The lane routes its signals on M2 to M6, with M1 inside the cells, and its
+grid on M1, M2, M5 and M6. The abstract blocks M1 to M6 and the
+threshold-voltage layers over the whole lane except two strips 0.517 um
+deep along the north and south edges. The top may cross a lane on M7 only,
+beside the M7 straps, and M8 and M9 carry power. Each pin is reached from
+outside the edge of the lane on its own layer.
+
+3. Block integration
+====================
+
+3.1 Ports by edge and layer
+---------------------------
+
+The block of R07 is 214.866 × 368.010 um. Its notch at the centre of the
+north edge is 15.984 um wide, with its sides at x = 99.414 and 115.398 um
+and its floor at y = 348.030 um. Block pins take every other track of their
+layer, 0.096 um on M4 and M5 and 0.128 um on M6 and M7. The ports of R07 are
+given in the following table by edge.
+
+===================== ========================================================= ==================== ========
+Edge                  Ports                                                     Span (um)            Layers
+===================== ========================================================= ==================== ========
+west                  ``quad0_*``                                               y 225.28 to 320.66   M4, M6
+west                  ``quad2_*``                                               y 43.21 to 138.64    M4, M6
+east                  ``quad1_*``                                               y 225.28 to 320.66   M4, M6
+east                  ``quad3_*``                                               y 43.21 to 138.64    M4, M6
+notch, west side      ``mesh_cpl_*``, ``mesh_fill_credit``, 145 bits of         y 349.07 to 366.99   M4, M6
+                      ``mesh_fill_data``
+notch floor           111 bits of ``mesh_fill_data``, ``mesh_fill_tag``,        x 100.43 to 114.35   M5, M7
+                      ``mesh_fill_valid``, ``mesh_mrd_credit``, 16 bits of
+                      ``mesh_mrd_data``
+notch, east side      48 bits of ``mesh_mrd_data``, ``mesh_mrd_valid``,         y 349.07 to 366.99   M4, M6
+                      ``mesh_req_*``
+south                 ``tag_*``                                                 x 96.97 to 106.32    M5, M7
+south                 ``clk``                                                   x 107.44             M5
+south                 ``rst_n``                                                 x 108.54             M5
+south                 ``scan_*``                                                x 110.03 to 120.68   M5, M7
+===================== ========================================================= ==================== ========
+
+The pins of each quadrant lie beside its lane.
+
+3.2 Port budgets by interface
+-----------------------------
+
+The port budgets of the block are given in the following table, in ps after
+the mean register arrival of the spine. They are those of Bajada-PCE
+specification, section 8.2. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+
+===== =============================================== ========= ========= ========== ==========
+Mode  Ports                                           Input max Input min Output max Output min
+===== =============================================== ========= ========= ========== ==========
+func  ``quad{q}_*``                                   480       0         400        0
+func  ``mesh_*``                                      355       0         355        0
+func  ``tag_*``                                       445       0         445        0
+func  ``rst_n`` and ``scan_*``                        445       0         445        0
+shift every port but ``clk``                          2000      0         2000       0
+===== =============================================== ========= ========= ========== ==========
+
+In functional mode the scan paths are false (section 3.6), so only
+``rst_n`` is timed on its row there.
+
+3.3 Clock
+---------
+
+``clk`` enters at the middle of the south edge. A trunk of
+``BUFx16f_ASAP7_75t_L`` buffers runs straight up the spine, routed on M5 to
+M7 in equal hops of at most 95 um, to the centre of the four lane clock
+pins. There one buffer drives the north pair and one the south pair. The
+spine registers hang on a tree of their own, delayed at its root so that
+their mean arrival meets that of the lanes at FF (Bajada-PCE specification,
+section 5.1). The flat arrivals of R07 at SS, from the clock port driven by
+``BUFx2_ASAP7_75t_R``, are given in the following table.
+
+=========== ============= ============ ========== ==========
+Sinks       Earliest (ps) Latest (ps)  Mean (ps)  Skew (ps)
+=========== ============= ============ ========== ==========
+``u_lane0`` 414.1         470.6        439.5      56.6
+``u_lane1`` 413.9         470.5        439.3      56.6
+``u_lane2`` 412.9         469.4        438.3      56.6
+``u_lane3`` 414.9         471.5        440.3      56.6
+spine       422.6         496.4        464.6      73.8
+block       412.9         496.4                   83.5
+=========== ============= ============ ========== ==========
+
+The insertion delay of the block, from the port to its latest clock pin, is
+therefore 496.4 ps at SS. The mean register arrival of the spine is 340.6 ps
+at TT and 272.2 ps at FF (R07 sign-off). Every staging SRAM clock pin
+arrives 8.2 or 18.0 ps after the mean of its lane.
+
+3.4 Reset
+---------
+
+``rst_n`` is synchronous and active low, and it is registered at the south
+edge, in the spine and at each lane (Bajada-PCE specification, section 5.2).
+Its timing at the ports is given in the following table, with edge 0 the
+first edge that samples ``rst_n`` low or, after the reset, high.
+
+==================================================== =======================
+Event                                                Cycle or edge
+==================================================== =======================
+minimum time ``rst_n`` is held low                   8 cycles
+every register of the engine in reset                from edge 3
+every ``_valid`` and credit output low               from cycle 4
+after release, first transfer taken by the engine    cycle 4
+after release, first transfer or credit pulse sent   cycle 5
+==================================================== =======================
+
+The first credit pulses after a reset are 4 on ``mesh_req_credit`` and 8 on
+``mesh_fill_credit``, one a cycle. The partners are reset with the engine
+and send no transfer or credit pulse before cycle 4 (Bajada-PCE interface
+and behaviour, section 7).
+
+3.5 Partner obligations
+-----------------------
+
+The block is correct only if its partners keep the rules given in the
+following table.
+
+============= ================================================================ ===============================
+Partner       Obligation                                                       Bajada-PCE interface and
+                                                                               behaviour
+============= ================================================================ ===============================
+tag pipeline  one response for each lookup, in issue order, after 1 cycle or   section 6.1
+              more, with a lookup accepted every cycle
+tag pipeline  a destination lookup allocates an absent line and returns its    section 6.1
+              location
+tag pipeline  holds are counted, one for each location returned without        section 6.1
+              error and one removed by each quadrant command to it, and a held
+              location is never evicted or reassigned
+tag pipeline  responses to lookups issued before a reset are discarded, and    section 6.1
+              holds are cleared at edge 3 of a reset, not earlier
+mesh stop     two fill beats for each memory read, tagged as the read, in any  sections 3.3 and 6.2
+              order
+mesh stop     fills of memory reads accepted before a reset are discarded      section 6.2
+mesh stop     requests and fill beats only against the engine's credits, and   sections 2.2 and 6.2
+              at most 15 ``mesh_mrd`` and 15 ``mesh_cpl`` credits outstanding
+quadrant      read data exactly 3 cycles after the read command, and a write   section 6.3
+              taken in the cycle of its command
+============= ================================================================ ===============================
+
+3.6 Scan
+--------
+
+Every flop is a scan flop, and the chains never cross a lane boundary. The
+scan arrangement is given in the following table.
+
+======================= ===============================================================
+Quantity                Value
+======================= ===============================================================
+chains                  80, chain 16q + k in lane q (0 to 63) and 64 to 79 in the spine
+flops in a chain        431 or 432 in a lane (R06), 395 or 396 in the spine (R07)
+ports                   ``scan_in[79:0]``, ``scan_out[79:0]`` and ``scan_en``, south edge
+shift mode              ``scan_en`` at 1, ``clk`` at 5 ns (200 MHz)
+======================= ===============================================================
+
+In shift mode every clock gate is open and every flop is clocked. Its
+constraints time every port at 2.0 ns with a minimum of 0 (section 3.2),
+with the uncertainty and derates of functional mode. The scan ports are
+valid in shift mode only. In functional mode ``scan_en`` must be
+held at 0, ``scan_in`` is ignored and ``scan_out`` carries no information,
+so the scan paths are false there. The chains of the north lanes run about
+300 um from the south edge.
+
+3.7 Power grid
+--------------
+
+The block grid is given in the following table. The spine and the
+channels also carry the M1 and M2 rails and M5 and M6 straps.
+
+===== =========== ==================================== ==========================================
+Layer Width (um)  Pitch                                Connects
+===== =========== ==================================== ==========================================
+M7    0.544       a pair every 10.8 um                 the lanes' M6 supply pins
+M8    1.6         a pair every 20 um                   M7 to M9
+M9    1.6         each rail every 40 um, 20 um apart   supply pins and feed points
+===== =========== ==================================== ==========================================
+
+The M9 straps are vertical, with ``VSS`` at x = 9.74 um and every 40 um
+after it and ``VDD`` 20 um to the east of each. They are the supply pins of
+the block. In the drop analysis the bumps of the chip are stood in for by
+feed points on the M9 straps, 40 um apart along each strap, with the ``VSS``
+points halfway between the ``VDD`` points (45 ``VDD`` and 54 ``VSS``
+points). The bumps must feed the straps at least as densely.
+
+The static drop of the two levels adds, so the limit of 2.5% per
+rail is shared out between them. The shares and the measured drops are
+given in the following table, at 0.63 V. Each staging SRAM is counted as
+4 mW, which is an estimate, and so is every drop figure. The top-level figures
+of R07 count no current of the lanes (section 4).
+
+====== ============ ======================= ======================= =====
+Level  Share        ``VDD``                 ``VSS``                 Run
+====== ============ ======================= ======================= =====
+lane   0.5%         0.40% (2.78 mV)         **0.56%** (3.92 mV)     R06
+top    2.0%         1.37% (9.58 mV)         0.88% (6.13 mV)         R07
+====== ============ ======================= ======================= =====
+
+4. Known limitations
+====================
+
+The known limitations are given in the following table with their effect on
+integration. The misses among them are open items of sign-off.
+
+================= ============================================= ============================================= =====
+Item              Limitation                                    Effect                                        Run
+================= ============================================= ============================================= =====
+SRAM view         the staging SRAM has a typical view only,     every figure on an SRAM path or clock pin is  all
+                  used at every corner and derated by 10% in    an estimate, and so are power and IR drop
+                  place of 5%
+lane hold         -11.3, -19.9 and -28.0 ps at SS, TT and FF on the lane is not hold clean, and its spine     R06
+                  240, 308 and 709 spine-facing input registers hold budget (section 2.4) rests on a clock
+                                                                tree change still to come
+lane setup        -1.9 ps at SS on 5 ``miss_line`` registers    none at the ports, because the paths lie      R06
+                                                                inside the lane
+lane slew         6 data pins over 320 ps at SS, worst 339.5 ps delays on those pins are taken beyond the     R06
+                                                                kit's slew limit
+lane drop         0.56% on ``VSS`` against the lane's 0.5%      the lane takes 0.06% of the top's share       R06
+                  share
+lane in block     the block holds the lane of R05, not of R06   the block must be rebuilt on the lane of R06, R07
+                                                                which grows the outline to about 223.2 ×
+                                                                384.6 um (estimate)
+block scan setup  -52.3 ps at SS on ``scan_out`` and -38.4 ps   none at the chip, because the scan paths are  R07
+                  on ``scan_in`` ports in functional mode       now false in functional mode (section 3.6),
+                                                                as they were not in R07
+block hold        -4.7 ps at FF on 24 lane-to-spine memory-read the spine's miss arbiter can capture a lane's  R07
+                  inputs                                        next memory-read value at FF
+flat timing       setup -65.7 ps at SS on 281 scan endpoints,   flat setup and hold across both levels are    R07
+                  hold -7.7 and -14.9 ps at SS and FF on 6 and  not closed
+                  1,492 endpoints
+hold buffers      8.31% of the block's standard-cell area with  over the specification's 8% until the lane of R07
+                  the lanes of R05                              R06, at 7.24%, is assembled
+block drop        the lanes draw no current in the block's drop the top's drops are too low, because the four R07
+                  analysis, because their views carry no power  lanes draw about 80 mW at TT (R06) beside the
+                                                                spine's 10.8 mW
+GDS merge         the block's GDS merge draws the lane's        every standard cell of the lanes is drawn     R07
+                  standard cells twice                          twice, over the kit's own
+budget reference  port budgets count from a reference register  each lane input pays about 23 ps of OCV at FF R06
+                  that shares little of the capturing           (estimate) that the budgets do not show
+                  register's clock path
+================= ============================================= ============================================= =====
