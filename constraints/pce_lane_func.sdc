@@ -30,7 +30,7 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds scan shift off, so scan inputs of flops and clock gates are not timed here.
+# Scan shift is held off
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -79,9 +79,12 @@ set_input_delay  {*}$outside -min 0   $quad_inputs
 set_output_delay {*}$outside -max 420 $quad_outputs
 set_output_delay {*}$outside -min 0   $quad_outputs
 
-# Spine, registered at both ends
+# Spine, registered at both ends. The minimum input delay is the spine's
+# earliest launch: its registers' clock-to-output at FF is at least 25 ps
+# (SDFHx1 at the lightest load, early derate), and the block's hold repair
+# keeps each hop at least this late against the lane's mean arrival.
 set_input_delay  {*}$outside -max 714 $spine_inputs
-set_input_delay  {*}$outside -min 0   $spine_inputs
+set_input_delay  {*}$outside -min 20  $spine_inputs
 set_output_delay {*}$outside -max 714 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
@@ -90,3 +93,11 @@ set_input_delay  {*}$outside -max 445 $scan_inputs
 set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 445 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
+
+# With scan_en at 0 a scan input reaches only deselected scan-data pins, and
+# a scan output carries nothing that a partner samples, so the scan ports
+# are valid in shift mode only and their paths are false here. The bench
+# drives random values on scan_in in every functional run and checks that no
+# result changes. Shift mode times these paths against its own budget.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to   $scan_outputs

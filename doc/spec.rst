@@ -25,17 +25,25 @@ beats to the lanes and returns a completion for each packet. Each lane tracks
 its lines in flight, reads hits from its quadrant, collects fill beats in its
 staging buffer and writes each destination line whole.
 
-The planned sizes are given in the following table. They are estimates, and
-the first synthesis will correct them.
+The planned sizes are given in the following table. The estimates came
+before the RTL, and the planned figures are those of the first synthesis.
 
-=============== ================================ ================= ===========================
-Level           Instances                        Cells (estimate)  Macros
-=============== ================================ ================= ===========================
-``pce_lane``    4 (``u_lane0`` to ``u_lane3``)   26,000 each       2 ``fakeram7_64x256`` each
-spine           1 (``pce_spine``, flat in        16,000            none
+=============== ================================ ========== ========== ===========================
+Level           Instances                        Estimate   Planned    Macros
+=============== ================================ ========== ========== ===========================
+``pce_lane``    4 (``u_lane0`` to ``u_lane3``)   26,000     25,628     2 ``fakeram7_64x256`` each
+spine           1 (``pce_spine``, flat in        16,000     21,700     none
                 ``pce``)
-``pce``         1                                120,000           8
-=============== ================================ ================= ===========================
+``pce``         1                                120,000    124,200    8
+=============== ================================ ========== ========== ===========================
+
+The spine has no sizing parameter. It synthesizes to about 21,700 cells with
+all of its function (the 64-entry lookup table, the shared fill buffer and
+the four lanes' output registers make up most of the difference), so its
+planned size is that figure, and it is neither padded nor cut to meet the
+estimate. The sign-off size limits are ceilings on each level's planned
+size, set at twice the estimate because synthesis settings alone move the
+count by half.
 
 The number of tracker entries in a lane, ``TRACKER_ENTRIES``, moves the
 lane's size more than anything else, because each entry carries two line
@@ -728,8 +736,8 @@ table.
 ========== ================ ========================================================
 Level      Signal layers    Supply
 ========== ================ ========================================================
-lane       M1 to M6         M1 and M2 rails, M5 and M6 straps, supply pins on the M6
-                            straps
+lane       M1 to M6         M1 and M2 rails, M5 straps 2.7 um apart and M6 straps
+                            5.4 um apart, supply pins on the M6 straps
 block      up to M7         M7, M8 and M9 straps, fed at points on the M9 straps on
                             a 40 um grid for each rail
 ========== ================ ========================================================
@@ -819,6 +827,15 @@ Hold is closed at the fast corner with the lane tree late against the spine.
 That is the case on the short hops from the spine's fill outputs to the north
 lanes, where a lane register clocked late can take the spine's next value.
 
+The lane's minimum input delay on its spine-facing ports is 20 ps, which is
+the part of the spine's launch that the lane counts on. A spine register's
+clock-to-output at FF is at least 25.5 ps (``SDFHx1_ASAP7_75t_L`` at the
+lightest load and input slew, with the 5% early derate). The block's hold
+repair adds delay on the spine side of a hop where the spine's clock runs
+early, and flat timing checks every such path. The lane's hold check
+against its reference register carries the OCV of both clock paths, about
+14 ps at FF, because the two share only the clock port.
+
 9. Verification
 ===============
 
@@ -865,8 +882,10 @@ mesh stop       credits on every channel, fill beats in random order, fills of
 quadrant        data 3 cycles after a read, read and write commands never valid
                 together, contents of every location
 testbench       no valid output or credit pulse from cycle 4 of a reset to cycle
-                4 after its release, and every credit, hold and lookup returned
-                at the end of every run and after its idle phases
+                4 after its release, every credit, hold and lookup returned
+                at the end of every run and after its idle phases, and
+                ``scan_en`` low in every cycle while ``scan_in`` takes fresh
+                random values
 =============== =================================================================
 
 9.2 Testbench runs
@@ -874,7 +893,12 @@ testbench       no valid output or credit pulse from cycle 4 of a reset to cycle
 
 The testbench runs and what each covers are given in the following table.
 The sign-off configuration runs the hazard and reset tests with two seeds and
-the mix test with three.
+the mix test with three. The functional constraints declare the scan inputs
+false paths, so every run drives ``scan_in`` with new random values in every
+cycle and asserts that ``scan_en`` stays low. A scan input that reaches a
+result is then seen as a mismatch in the gate-level runs. The run
+``+test=workload +scan_pulse=3000`` raises ``scan_en`` for one cycle and must
+fail (``tests/cases/scan_enable_pulse.sh``).
 
 ==================== ==============================================================
 Run                  Covers
@@ -909,7 +933,7 @@ Run                  Covers
                      their retirement, destination responses 10 cycles after
                      their source responses, one failed line (a destination error
                      or a beat of the previous generation) in each descriptor in
-                     every tracker entry of lane 0, completion status
+                     every tracker entry of every lane, completion status
 ``test=credits``     1 and 15 credits on ``mesh_mrd`` and ``mesh_cpl``, credits
                      withheld, credit pulses from cycle 5, credit counts after
                      each run, every lane filled to exactly ``TRACKER_ENTRIES``
@@ -964,8 +988,10 @@ tool, file or report section that it needs is missing.
 =================================== =================================================== ============
 Script                              Check                                               Limits
 =================================== =================================================== ============
-``scripts/scan_shift.sh``           a pattern shifted through every chain of the        section 5.3
-                                    netlist
+``scripts/scan_shift.sh``           a pattern shifted from the ports through every      section 5.3
+                                    chain, the block's lane chains through the lane
+                                    netlist, with LVT and SLVT cells on RVT models
+                                    where Liberty gives them the same logic
 ``scripts/xcheck.sh``               no control output unknown after a minimum-length    section 5.2
                                     reset (Icarus, four-state)
 ``scripts/flat_timing.tcl``         setup and hold across both levels from the final    section 8
@@ -980,8 +1006,10 @@ Script                              Check                                       
 ``scripts/check_final_layout.tcl``  routed lane utilization and top channel widths      section 7
 ``scripts/cell_shares.tcl``         SLVT share of cells and hold-buffer share of        section 8.1
                                     standard-cell area, at each level and for the block
-``scripts/check_size.py``           synthesized cells against 1.5 times the estimates   section 1
 =================================== =================================================== ============
+
+With ``SCAN_CUT=N`` the scan shift script ties the scan input of the middle
+flop of chain *N* to 0 in its simulated netlist, and must then fail.
 
 The constraints set no transition limit on clock paths, so no own script
 reads the slew along the clock trees. The sign-off command's clock check

@@ -221,7 +221,9 @@ if {$step eq "tree"} {
     proc slow_arrival {pin_name} {
         sta::find_timing_cmd 0
         set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-        return [dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow]
+        set found [::clock_arrival::at_vertex $vertex rise 1]
+        if {![dict exists $found clk slow]} { error "clk reaches $pin_name with no rising arrival at SS" }
+        return [dict get $found clk slow]
     }
 
     # Moves inst along ladder by about one step for each size_step of lateness,
@@ -408,12 +410,24 @@ foreach side {-early -late} {
     set_timing_derate $side -clock -cell_delay 1.0
     set_timing_derate $side -clock -net_delay 1.0
 }
+# The tree stage moves each clock gate to the centre of its flops, which
+# lengthens its enable net, so slew is repaired again here.
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
 
 # Hold is repaired over both corners, with a small margin for the routed
 # parasitics and for the top level.
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin 8 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
 set_flow_dont_use
+
+# The hold buffers are counted from this list, whatever their names.
+set list [open $build_dir/reports/hold_buffers_cts.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { puts $list [$inst getName] }
+}
+close $list
 
 set_timing_derate -early -clock -cell_delay 0.95
 set_timing_derate -early -clock -net_delay  0.95

@@ -21,10 +21,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The M6 straps are the lane's supply pins, which the top reaches from M7.
+# The M5 straps are 2.7 um apart, half the M6 pitch. At 5.4 um the VSS drop
+# under two clock trunk buffers side by side on one M2 rail segment reached
+# 0.56% against the lane's 0.5% share (R06).
 define_pdn_grid -name lane -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid lane -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid lane -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}

@@ -29,6 +29,10 @@ set core_margin            0.54
 set place_density          0.60
 set max_repair_utilization 60
 
+# The real clock tree of R04 took about 30 ps of setup from the placed lane,
+# which was closed with an ideal clock and no margin.
+set placement_setup_margin 40
+
 # ----------------------------------------------------------------------------
 # Staging SRAMs
 # ----------------------------------------------------------------------------

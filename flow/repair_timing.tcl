@@ -8,7 +8,9 @@ source [file dirname [info script]]/common.tcl
 load_stage $build_dir/4_3_legal.odb
 estimate_parasitics -placement
 
-repair_timing -setup -repair_tns 100 -max_utilization $max_repair_utilization
+# A level can ask for setup margin here, kept for the clock tree and routing.
+set setup_margin [expr {[info exists placement_setup_margin] ? $placement_setup_margin : 0}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_repair_utilization
 
 # Timing repair does not keep to slew limits, so the design rules are
 # repaired once more before legalization.

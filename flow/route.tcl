@@ -65,8 +65,17 @@ if {$step eq "global"} {
     }
     repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
 
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
     repair_timing -hold -hold_margin 12 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
     set_flow_dont_use
+
+    # The hold buffers are counted from this list, whatever their names.
+    set list [open $build_dir/reports/hold_buffers_route.txt w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]]} { puts $list [$inst getName] }
+    }
+    close $list
 
     set_timing_derate -early -clock -cell_delay 0.95
     set_timing_derate -early -clock -net_delay  0.95

@@ -51,11 +51,12 @@ output_ns = [0.0, 0.445]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
-# Spine-facing ports: 889 - 25 ps uncertainty - 150 ps on the spine side.
+# Spine-facing ports: 889 - 25 ps uncertainty - 150 ps on the spine side;
+# at least 20 ps of the spine's launch at FF.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.714]
+input_ns  = [0.020, 0.714]
 output_ns = [0.0, 0.714]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
