@@ -58,12 +58,15 @@ pce_lane-route: pce_lane-cts
 	    ROUTE_STEP=detail $(call backend_openroad,flow/route.tcl))
 
 # One session a corner, as in sign-off. Hold repaired at FF or TT can cost
-# setup at SS, so the slow corner is checked again last. ECO_REPAIR=0 only
+# setup at SS, so the slow corner is checked again last. Each corner's
+# parasitics are extracted in a session of its own, because extraction drops
+# the router's patches from the database that it reads. ECO_REPAIR=0 only
 # measures each corner, and its value is part of the stage's stamp.
-# Measuring is the default, because the repair round's detailed route
-# breaks the routed lane (625,601 markers after 28 changed cells).
+# Measuring is the default, because the repair round's detailed route does
+# not converge (about 60 markers after 39 iterations for 28 changed cells).
 ECO_REPAIR ?= 0
-eco_openroad = ECO_REPAIR=$(ECO_REPAIR) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)
+eco_openroad = ECO_STEP=extract ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl) && \
+    ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)
 
 pce_lane-eco: pce_lane-route
 	$(call backend_stage,eco,$(BACKEND_DIR)/5_eco.odb,\

@@ -20,15 +20,39 @@ set repairs [expr {$corner eq "SS" ? {design setup hold} : {hold}}]
 set setup_margin [dict get {SS 5 TT 45 FF 70} $corner]
 set hold_margin  3
 
+# Hold misses beyond this count belong to the clock tree. Hundreds of delay
+# cells would reroute a large part of the lane.
+set max_hold_endpoints 20
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Extraction reorders every net's wires and drops the router's patches, and
+# the next detailed route would then have to mend minimum area on every net.
+# It therefore runs in a session of its own, whose database is never written.
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set spef $build_dir/reports/5_eco_$role.spef
+
+if {$step eq "extract"} {
+    read_db $build_dir/$start.odb
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
+
+if {![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/$start.odb]} {
+    error "$spef is missing or older than $start.odb, run ECO_STEP=extract first"
+}
+
 # ----------------------------------------------------------------------------
 # Load, one corner, extracted parasitics
 # ----------------------------------------------------------------------------
 
-# As in sign-off, the parasitics reach the timer through a SPEF and are read
-# ahead of the SDC, whose port budgets count from the mean register arrival
-# at this corner alone.
 read_db $build_dir/$start.odb
-read_views [kit_flavours [db_cell_names]] $corner 0
+set block [ord::get_db_block]
+set flavours [kit_flavours [db_cell_names]]
+read_views $flavours $corner 0
 set_flow_dont_use
 
 # The HB1 delay cell is offered for hold, as in the earlier stages, before
@@ -36,15 +60,16 @@ set_flow_dont_use
 unset_dont_use {HB1xp67_ASAP7_75t_*}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layers {M5 M6}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $build_dir/reports/5_eco_$role.spef
-write_spef $spef
+
+# As in sign-off, the parasitics are read ahead of the SDC, whose port
+# budgets count from the mean register arrival at this corner alone.
 read_spef $spef
 set ::clock_tree_built 1
 read_constraints
 
+# The stage's log and hold list grow over its four sessions.
 if {$start eq "5_route"} {
-    file delete $log
+    file delete $log $build_dir/reports/hold_buffers_eco.txt
     file copy -force $build_dir/reports/5_route_drc.rpt $build_dir/reports/5_eco_drc.rpt
 }
 
@@ -55,7 +80,9 @@ proc misses {} {
         hold [sta::time_sta_ui [sta::worst_slack_cmd min]] \
         hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
         slew [sta::max_slew_violation_count] \
-        cap [sta::max_capacitance_violation_count]]
+        cap [sta::max_capacitance_violation_count] \
+        setup_endpoints [sta::endpoint_violation_count max] \
+        hold_endpoints [sta::endpoint_violation_count min]]
 }
 
 proc log_line {text} {
@@ -65,16 +92,28 @@ proc log_line {text} {
     puts "eco $::corner: $text"
 }
 
+proc log_misses {label found} {
+    log_line [format "%-14s setup %7.1f ps (TNS %8.1f, %d endpoints), hold %7.1f ps (TNS %8.1f, %d endpoints), slew %d, cap %d" \
+        $label [dict get $found setup] [dict get $found setup_tns] [dict get $found setup_endpoints] \
+        [dict get $found hold] [dict get $found hold_tns] [dict get $found hold_endpoints] \
+        [dict get $found slew] [dict get $found cap]]
+}
+
 set found [misses]
-log_line [format "from %-8s setup %7.1f ps (TNS %8.1f), hold %7.1f ps (TNS %8.1f), slew %d, cap %d" \
-    $start {*}[dict values $found]]
+log_misses "from $start" $found
 
 set to_repair {}
 if {"design" in $repairs && [dict get $found slew] + [dict get $found cap] > 0} {
     lappend to_repair design
 }
 if {"setup" in $repairs && [dict get $found setup] < 0} { lappend to_repair setup }
-if {"hold" in $repairs && [dict get $found hold] < 0} { lappend to_repair hold }
+if {"hold" in $repairs && [dict get $found hold] < 0} {
+    if {[dict get $found hold_endpoints] <= $max_hold_endpoints} {
+        lappend to_repair hold
+    } else {
+        log_line "hold misses at [dict get $found hold_endpoints] endpoints, over $max_hold_endpoints, left to the clock tree"
+    }
+}
 
 # With ECO_REPAIR=0 the session only measures, and the database passes on.
 if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR) && [llength $to_repair]} {
@@ -92,7 +131,7 @@ if {![llength $to_repair]} {
 # Repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
+set started [clock seconds]
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
@@ -110,7 +149,15 @@ if {"setup" in $to_repair} {
         -max_utilization $max_repair_utilization -verbose
 }
 if {"hold" in $to_repair} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization $max_repair_utilization -verbose
+    set names {}
+    foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+        -max_utilization $max_repair_utilization -verbose
+    set file [open $build_dir/reports/hold_buffers_eco.txt a]
+    foreach inst [$block getInsts] {
+        if {![dict exists $names [$inst getName]]} { puts $file [$inst getName] }
+    }
+    close $file
 }
 
 # ----------------------------------------------------------------------------
@@ -118,18 +165,21 @@ if {"hold" in $to_repair} {
 # ----------------------------------------------------------------------------
 
 # Unchanged cells are locked, so that only new and resized cells move.
-set changed {}
+set added {}
+set resized {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
+    if {![info exists before($name)]} {
+        lappend added $inst
+    } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        lappend resized $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
-if {![llength $changed]} {
+if {![llength $added] && ![llength $resized]} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     if {$start ne "5_eco"} { file copy -force $build_dir/$start.odb $result }
     log_line "repair of [join $to_repair ,] changed no cell, database unchanged"
@@ -138,10 +188,12 @@ if {![llength $changed]} {
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation] && $inst ni $changed} {
-        lappend changed $inst
+    if {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation]} {
+        lappend moved $inst
     }
 }
 
@@ -149,39 +201,74 @@ foreach inst [$block getInsts] {
 # Routing of the touched nets
 # ----------------------------------------------------------------------------
 
-proc destroy_wires {nets} {
-    set count 0
-    foreach net $nets {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-
+# The wires are destroyed before the incremental global route ends, so that
+# it routes these nets again.
 set touched [dict create]
-foreach inst $changed {
+foreach inst [concat $added $resized $moved] {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} { dict set touched [$iterm getNet] 1 }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
     }
 }
-log_line [format "repaired %s: %d cells new, resized or moved, wires of %d nets destroyed" \
-    [join $to_repair ,] [llength $changed] [destroy_wires [dict keys $touched]]]
+foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 global_route -end_incremental
 
+# A wire's encoding, entry by entry, patches included.
+proc wire_encoding {net} {
+    set wire [$net getWire]
+    set encoding {}
+    for {set index 0} {$index < [$wire count]} {incr index} {
+        lappend encoding [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $encoding
+}
+
+# The detailed router track-assigns every net that has guides, even one that
+# keeps its wires. The guides of nets with wires are therefore set aside
+# during the route and put back after it.
+proc set_guides_aside {nets} {
+    set saved [dict create]
+    foreach net $nets {
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+        }
+        dict set saved $net $guides
+        $net clearGuides
+    }
+    return $saved
+}
+
+proc restore_guides {saved} {
+    dict for {net guides} $saved {
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested
+            odb::dbGuide_create $net $layer $via_layer $box $congested
+        }
+    }
+}
+
+set rerouted {}
+set kept {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL"} { lappend rerouted $net } else { lappend kept $net }
+}
+foreach net $kept { set encoding_before($net) [wire_encoding $net] }
+set aside [set_guides_aside $kept]
+
 # The router can stop on a pin without access (DRT-1231) on a net that was
-# not touched. That net's wires are destroyed too and the route is run again.
+# not touched. That net's wires are destroyed and its guides put back, and
+# the route is run again.
 set drc_report $build_dir/reports/5_eco_drc.rpt
+set router_log $build_dir/reports/5_eco_route_$role.log
+set route_started [clock seconds]
 for {set attempt 0} {1} {incr attempt} {
-    set router_log $build_dir/reports/5_eco_route_$role.log
     set failed [catch {
-        tee -file $router_log [list detailed_route \
-            -output_drc $drc_report \
-            -save_guide_updates \
-            -verbose 1]
+        tee -file $router_log [list detailed_route -output_drc $drc_report -verbose 1]
     } message]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [exec cat $router_log]]
@@ -192,8 +279,46 @@ for {set attempt 0} {1} {incr attempt} {
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
     }
     puts "DRT-1231 on [llength $nets] nets, whose wires are destroyed before another route"
-    destroy_wires $nets
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        restore_guides [dict create $net [dict get $aside $net]]
+        set aside [dict remove $aside $net]
+        lappend rerouted $net
+    }
 }
-if {![design_is_routed]} { error "nets are left unrouted" }
+set route_seconds [expr {[clock seconds] - $route_started}]
+restore_guides $aside
+
+set markers [regexp -all {violation type} [exec cat $drc_report]]
+set changed_nets {}
+dict for {net guides} $aside {
+    if {[$net getWire] eq "NULL" || [wire_encoding $net] ne $encoding_before($net)} {
+        lappend changed_nets [$net getName]
+    }
+}
+
+log_line [format "repaired %s: %d cells added, %d resized, %d moved, %d nets rerouted in %d s (detailed route %d s)" \
+    [join $to_repair ,] [llength $added] [llength $resized] [llength $moved] [llength $rerouted] \
+    [expr {[clock seconds] - $started}] $route_seconds]
+log_line [format "route: %d router markers, %d of %d untouched nets with changed wires%s" \
+    $markers [llength $changed_nets] [dict size $aside] \
+    [expr {[llength $changed_nets] ? " ([join [lrange $changed_nets 0 9] {, }])" : ""}]]
+
+set failures {}
+if {$markers} { lappend failures "$markers router markers" }
+if {[llength $changed_nets]} { lappend failures "[llength $changed_nets] untouched nets rerouted" }
+if {![design_is_routed]} { lappend failures "nets left unrouted" }
+if {[llength $failures]} { error "ECO route failed: [join $failures {, }]" }
 
 save_stage 5_eco
+
+# ----------------------------------------------------------------------------
+# Timing after the repair
+# ----------------------------------------------------------------------------
+
+# The database is already written, so this extraction cannot reach it.
+set spef $build_dir/reports/5_eco_${role}_repaired.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+log_misses "after repair" [misses]
