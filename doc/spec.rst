@@ -998,14 +998,22 @@ Script                              Check                                       
                                     netlists and extracted parasitics, both modes, SS
                                     and FF
 ``scripts/flat_clocks.tcl``         arrival at every flop and SRAM clock pin of all     section 5.1
-                                    four lanes and the spine, insertion delay and skew
+                                    four lanes and the spine at SS, TT and FF,
+                                    insertion delay and skew, from the lane netlist
+                                    and SPEF that the block was assembled from
 ``scripts/clock_report.tcl``        arrival at every flop and SRAM clock pin of the     section 5.1
-                                    lane alone, its insertion delay and skew
+                                    lane alone at one corner, its insertion delay and
+                                    skew, and the spine-facing input registers against
+                                    the mean
+``scripts/check_budgets.py``        the lane's port budgets in the integration notes    section 8.3
+                                    against the lane's SDCs
 ``scripts/check_floorplan.tcl``     placed utilization, halos, pin sides, macro         section 7
                                     orientation, routing layers and chain lengths
 ``scripts/check_final_layout.tcl``  routed lane utilization and top channel widths      section 7
 ``scripts/cell_shares.tcl``         SLVT share of cells and hold-buffer share of        section 8.1
-                                    standard-cell area, at each level and for the block
+                                    standard-cell area, at each level and for the block,
+                                    with hold buffers taken from the lists that every
+                                    hold repair writes
 =================================== =================================================== ============
 
 With ``SCAN_CUT=N`` the scan shift script ties the scan input of the middle

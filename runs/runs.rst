@@ -23,6 +23,7 @@ R06    pce_lane   sign-off         -1.9         -4.1         -28.0  0         0 
 R07    pce        sign-off         -52.3        -890.9       -4.7   0         0     -                  r07
 R07    flat       flat timing      -65.7        -2,336       -14.9  -         -     -                  r07
 R08    both       bench, mutants   -            -            -      -         -     -                  r08
+R09    pce_lane   sign-off         -76.9        -296.0       -48.0  0         0     8,797 (51.3%)      r09
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
