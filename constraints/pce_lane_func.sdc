@@ -96,8 +96,9 @@ set_output_delay {*}$outside -min 0   $scan_outputs
 
 # With scan_en at 0 a scan input reaches only deselected scan-data pins, and
 # a scan output carries nothing that a partner samples, so the scan ports
-# are valid in shift mode only and their paths are false here. The bench
-# drives random values on scan_in in every functional run and checks that no
-# result changes. Shift mode times these paths against its own budget.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   $scan_outputs
+# are valid in shift mode only and their setup paths are false here. The
+# bench drives random values on scan_in in every functional run and checks
+# that no result changes. Their hold stays timed, which the flow's hold
+# repair needs for the shift paths, and shift mode times them in full.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to   $scan_outputs

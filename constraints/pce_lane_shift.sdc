@@ -56,7 +56,20 @@ if {![info exists ::timing_view] || !$::timing_view} {
 
 set outside [at_mean_arrival clk]
 
+# The spine's registers launch into the spine-facing inputs in this mode too,
+# so those inputs keep the minimum delay of functional mode.
+set spine_inputs {}
+set edge_inputs  {}
+foreach port [all_inputs -no_clocks] {
+    if {[string match quad_* [get_name $port]] || [string match scan_* [get_name $port]]} {
+        lappend edge_inputs $port
+    } else {
+        lappend spine_inputs $port
+    }
+}
+
 set_input_delay  {*}$outside -max 2000 [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+set_input_delay  {*}$outside -min 0    $edge_inputs
+set_input_delay  {*}$outside -min 20   $spine_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

@@ -412,7 +412,7 @@ foreach side {-early -late} {
 }
 # The tree stage moves each clock gate to the centre of its flops, which
 # lengthens its enable net, so slew is repaired again here.
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_repair_utilization
+repair_design -slew_margin 20 -cap_margin 10 -max_utilization $max_repair_utilization
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
 
 # Hold is repaired over both corners, with a small margin for the routed

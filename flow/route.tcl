@@ -57,7 +57,10 @@ if {$step eq "global"} {
     # first repair of the session, which fixes the resizer's list of buffers.
     unset_dont_use {HB1xp67_ASAP7_75t_*}
     global_route -start_incremental
-    repair_design
+
+    # Slew grows from global to detailed route, mostly on clock gate enables,
+    # so design repair keeps a margin (R09: 8 pins over 320 ps at sign-off).
+    repair_design -slew_margin 20
     sta::set_crpr_enabled 0
     foreach side {-early -late} {
         set_timing_derate $side -clock -cell_delay 1.0
@@ -67,7 +70,9 @@ if {$step eq "global"} {
 
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-    repair_timing -hold -hold_margin 12 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
+    # The hold margin also covers what detailed routing took from hold after
+    # global routing, 5 to 8 ps at FF in R09.
+    repair_timing -hold -hold_margin 16 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
     set_flow_dont_use
 
     # The hold buffers are counted from this list, whatever their names.

@@ -62,9 +62,26 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 [[timing.port]]
-name      = "*"
+name      = "quad_*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Spine-facing ports keep the spine's launch of functional mode.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.020, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
