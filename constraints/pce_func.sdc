@@ -33,7 +33,10 @@ if {[llength $srams]} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Functional mode holds scan shift off, so scan inputs of flops and clock gates are not timed here.
+# Functional mode holds scan shift off. The scan data pins of the flops keep
+# their setup and hold checks, since the cell's checks do not depend on the
+# enable, and only the clock gates' test enables, driven by scan_en, are
+# constant.
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -90,3 +93,11 @@ set_input_delay  {*}$outside -max 445 $other_inputs
 set_input_delay  {*}$outside -min 0   $other_inputs
 set_output_delay {*}$outside -max 445 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
+
+# With scan_en held at 0 a scan input reaches only deselected scan data
+# pins, so its paths are false in this mode. Shift mode times them.
+set_false_path -from [get_ports scan_in*]
+
+# No partner samples a scan output in this mode, so its paths are false
+# here. Shift mode times them.
+set_false_path -to [get_ports scan_out*]

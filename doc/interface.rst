@@ -66,8 +66,10 @@ Port                     Dir   Width Function
 ======================== ===== ===== ==========================================
 
 Scan chains 0 to 63 belong to the lanes (16 a lane, chain 16q + k in lane q)
-and chains 64 to 79 to the spine. In functional mode ``scan_out`` carries no
-information.
+and chains 64 to 79 to the spine. The scan ports are valid in shift mode
+only (``scan_en`` at 1) and are timed only there. In functional mode
+``scan_in`` may take any value without changing a result, and ``scan_out``
+carries no information.
 
 2.2 Credits
 -----------

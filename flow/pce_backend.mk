@@ -6,7 +6,7 @@
 PCE_FLOW_HOME ?= /opt/orfs/flow
 PCE_THREADS   := 6
 PCE_DIR       := build/pce
-PCE_COMMON    := flow/common.tcl flow/pce_settings.tcl constraints/pce_func.sdc /opt/signoff/sdc.tcl \
+PCE_COMMON    := flow/common.tcl flow/pce_settings.tcl constraints/pce_func.sdc constraints/pce_shift.sdc /opt/signoff/sdc.tcl \
                  $(LANE_VIEW_DIR)/pce_lane.lef $(LANE_VIEW_DIR)/pce_lane_slow.lib \
                  $(LANE_VIEW_DIR)/pce_lane_typical.lib $(LANE_VIEW_DIR)/pce_lane_fast.lib
 
@@ -52,7 +52,9 @@ pce-cts: pce-place
 	$(call pce_stage,cts,$(PCE_DIR)/5_cts.odb,\
 	    $(PCE_DIR)/4_place.odb flow/pce_cts.tcl $(PCE_COMMON),\
 	    CTS_STEP=tree $(call pce_openroad,flow/pce_cts.tcl) && \
-	    CTS_STEP=repair $(call pce_openroad,flow/pce_cts.tcl))
+	    CTS_STEP=repair $(call pce_openroad,flow/pce_cts.tcl) && \
+	    CTS_STEP=shift $(call pce_openroad,flow/pce_cts.tcl) && \
+	    CTS_STEP=clocks $(call pce_openroad,flow/pce_cts.tcl))
 
 pce-route: pce-cts
 	$(call pce_stage,route,$(PCE_DIR)/5_route.odb,\

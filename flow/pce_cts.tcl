@@ -10,37 +10,44 @@ source [file dirname [info script]]/common.tcl
 # ----------------------------------------------------------------------------
 
 # The tree and the repair run in separate sessions, so that the repair can
-# be run again from the saved tree.
+# be run again from the saved tree. The scan ports are false paths in
+# functional mode, so a third session repairs their hold in shift mode,
+# and a fourth reports the clock means at all three corners.
 set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
+if {$step eq "shift"} { set ::env(SDC) $project_root/constraints/pce_shift.sdc }
 
 # The lane pins are driven by a trunk of our own up the spine and an H at
-# its centre. The spine's registers get the stock tree, delayed at its root
-# until their mean lands on the lanes' mean register arrival.
-set clock_route_layers M5-M7
-set clock_wire_layers  {M5 M6 M7}
+# its centre. The spine's registers get a tree of the lane's own build:
+# leaves of 16 flops and branches of BUFx4f to BUFx16f under a trunk of
+# BUFx12f from a BUFx16f root, with every clock wire on M5 and M6. Built
+# from the same cells and wires, the spine and the lanes slow down alike
+# from FF to SS, so a balance made at one corner holds at the other.
+set clock_route_layers M5-M6
+set clock_wire_layers  {M5 M6}
 set trunk_master       BUFx16f_ASAP7_75t_L
 set trunk_hop          95.0
 set delay_master       BUFx4f_ASAP7_75t_L
 set delay_ladder       {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root_master  BUFx16f_ASAP7_75t_L
-set clock_buffer_list  {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set balance_tolerance  6.0
+set clock_buffer_list  {BUFx12f_ASAP7_75t_L}
+set leaf_master        BUFx12f_ASAP7_75t_L
+set branch_master      BUFx8_ASAP7_75t_L
+set leaf_flops         16
+set branch_leaves      5
+set gate_leaves        8
+set balance_tolerance  4.0
 set balance_rounds     16
 set hold_margin        5
 
-# The lane trunk slows less from FF to SS than the spine tree, so means
-# that meet at SS are 17 ps apart at FF, the lanes late. Balanced at SS,
-# that put 1,820 quadrant inputs in need of hold buffers. The means are
-# therefore balanced at FF, which leaves the spine about 17 ps late at SS,
-# inside the skew limits and the setup margin of the lane paths.
-set balance_corner     fast
-
-read_db $build_dir/[expr {$step eq "tree" ? "4_place" : "5_1_cts_tree"}].odb
-define_corners slow fast
+set corners [expr {$step eq "clocks" ? {slow typical fast} : {slow fast}}]
+read_db $build_dir/[dict get {tree 4_place repair 5_1_cts_tree shift 5_cts clocks 5_cts} $step].odb
+define_corners {*}$corners
 set flavours [kit_flavours [db_cell_names]]
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [concat [kit_libs $flavours SS] $macro_libs(SS)] { read_liberty -corner slow $lib }
-foreach lib [concat [kit_libs $flavours FF] $macro_libs(FF)] { read_liberty -corner fast $lib }
+foreach corner $corners {
+    set view [dict get {slow SS typical TT fast FF} $corner]
+    foreach lib [concat [kit_libs $flavours $view] $macro_libs($view)] { read_liberty -corner $corner $lib }
+}
 set ::clock_tree_built [expr {$step ne "tree"}]
 read_constraints
 set_flow_dont_use
@@ -48,8 +55,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route
 source $platform_dir/setRC.tcl
 set_max_transition $macro_pin_slew [current_design]
 
-# The platform's clock wire is 51 ohm/um. The tree is routed on M5 to M7,
-# at 12 to 19 ohm/um.
+# The platform's clock wire is 51 ohm/um. The tree is routed on M5 and M6,
+# as in the lane, whose resistance is near 15 ohm/um.
 set_wire_rc -clock -layers $clock_wire_layers
 
 set db    [ord::get_db]
@@ -88,7 +95,7 @@ proc clock_figures {corner} {
     set spine {}
     dict for {pin corners} $pins { lappend spine [dict get $corners $corner] }
     set lane_pins [lmap lane [get_macros $::lane_master] { pin_arrival [$lane getName]/clk $corner }]
-    lassign [lane_latency [dict get {slow SS fast FF} $corner]] inner_min inner_max
+    lassign [lane_latency [dict get {slow SS typical TT fast FF} $corner]] inner_min inner_max
     set pin_mean [expr {[tcl::mathop::+ {*}$lane_pins] / [llength $lane_pins]}]
     return [dict create \
         spine_min  [tcl::mathfunc::min {*}$spine] \
@@ -131,6 +138,76 @@ proc repair_hold_in_two_passes {margin} {
     set_flow_dont_use
 }
 
+# ----------------------------------------------------------------------------
+# Scan port hold in shift mode
+# ----------------------------------------------------------------------------
+
+# Shift mode times only the scan data paths. Its hold misses lie between
+# the scan inputs and the first flop of each spine chain, up to 26 ps at
+# FF after the functional repair. They are repaired to the functional
+# margin, since a wider one here reached 1,600 functional paths, which the
+# free enable brings into this session.
+if {$step eq "shift"} {
+
+    # OpenSTA passes no clock edge through a clock gate whose test enable is
+    # held at 1, which would leave the chains behind the gates untimed. The
+    # enable is therefore left free here, and the functional paths that this
+    # adds were repaired in the session before. The enable's own paths are
+    # constant in every mode and are taken out of this session only. Left
+    # in, they put delay cells on the enable tree, one of which drove 24
+    # scan enable pins at 790 ps of slew.
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    estimate_parasitics -placement
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    repair_hold_in_two_passes $hold_margin
+    set hold_list [open $build_dir/reports/hold_buffers_cts_shift.txt w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} { puts $hold_list [$inst getName] }
+    }
+    close $hold_list
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    save_stage 5_cts
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        puts [format "shift %-5s hold WNS %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+    }
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Clock means at SS, TT and FF
+# ----------------------------------------------------------------------------
+
+# Each lane's register mean is its clock pin's arrival plus the midpoint of
+# its model's clock tree paths at that corner.
+if {$step eq "clocks"} {
+    estimate_parasitics -placement
+    set lanes [lsort [lmap lane [get_macros $lane_master] {$lane getName}]]
+    set file $build_dir/reports/5_cts_clock_means.rpt
+    set report [open $file w]
+    puts $report "Mean register clock arrival after the tree, placement parasitics (ps)"
+    puts $report ""
+    puts $report [format "%-7s %8s %s %14s" Corner Spine [join [lmap lane $lanes {format %8s $lane}] " "] "Spine - lanes"]
+    foreach corner $corners {
+        lassign [::clock_arrival::measure clk] name pins means
+        set spine [expr {[dict get $means $corner] * 1e12}]
+        lassign [lane_latency [dict get {slow SS typical TT fast FF} $corner]] inner_min inner_max
+        set lane_means [lmap lane $lanes {
+            expr {([pin_arrival $lane/clk $corner] + ($inner_min + $inner_max) / 2) * 1e12}
+        }]
+        set lane_average [expr {[tcl::mathop::+ {*}$lane_means] / [llength $lane_means]}]
+        puts $report [format "%-7s %8.1f %s %+14.1f" [dict get {slow SS typical TT fast FF} $corner] $spine \
+            [join [lmap value $lane_means {format %8.1f $value}] " "] [expr {$spine - $lane_average}]]
+    }
+    close $report
+    puts [exec cat $file]
+    exit
+}
+
 if {$step eq "tree"} {
 
     # ------------------------------------------------------------------------
@@ -165,15 +242,118 @@ if {$step eq "tree"} {
     }
 
     # ------------------------------------------------------------------------
-    # Spine tree
+    # Spine leaves and branches
     # ------------------------------------------------------------------------
 
+    # As in the lane, every flop is two stages below the trunk: a branch (a
+    # clock gate, or a buffer for the free flops) and a leaf buffer.
+    proc centre {iterm} {
+        set box [$iterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    proc clock_loads {net} {
+        set points {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend points [list $iterm {*}[centre $iterm]]
+        }
+        return $points
+    }
+
+    # Halves {iterm x y} points across their longer side until no group is
+    # larger than limit.
+    proc split_groups {points limit} {
+        if {[llength $points] <= $limit} { return [list $points] }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+        set half [expr {([llength $sorted] + 1) / 2}]
+        return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                       [split_groups [lrange $sorted $half end] $limit]]
+    }
+
+    # Drives each group of the loads from a new buffer at its centre, which
+    # itself loads net. Returns the new buffers' inputs as points.
+    proc add_buffers {net points limit master prefix} {
+        set block [ord::get_db_block]
+        set inputs {}
+        foreach group [split_groups $points $limit] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+            set name ${prefix}_[incr ::clock_buffer_count]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+            set output [odb::dbNet_create $block ${name}_clk]
+            $output setSigType CLOCK
+            foreach point $group { [lindex $point 0] connect $output }
+            [$buffer findITerm Y] connect $output
+            [$buffer findITerm A] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend inputs [list [$buffer findITerm A] $x $y]
+        }
+        return $inputs
+    }
+
+    set clock_buffer_count 0
+    set clock_gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates $inst }
+    }
+
+    # A gate with more leaves than a branch can drive gets a middle stage,
+    # and its clock pin is moved one trunk level up after the trunk is built.
+    set deep_gates {}
+    foreach gate $clock_gates {
+        set gated [[$gate findITerm GCLK] getNet]
+        set leaf_inputs [add_buffers $gated [clock_loads $gated] $leaf_flops $leaf_master clkleaf]
+        if {[llength $leaf_inputs] > $gate_leaves} {
+            add_buffers $gated $leaf_inputs $branch_leaves $leaf_master clkmid
+            lappend deep_gates $gate
+        }
+    }
+
+    # Each gate moves to the centre of what it drives.
+    foreach gate $clock_gates {
+        set points [clock_loads [[$gate findITerm GCLK] getNet]]
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points]))}]
+        $gate setLocation $x $y
+    }
+
+    set free_flops {}
+    foreach point [clock_loads $clock_net] {
+        if {![string match ICG* [[[[lindex $point 0] getInst] getMaster] getName]]} { lappend free_flops $point }
+    }
+    set free_leaves [add_buffers $clock_net $free_flops $leaf_flops $leaf_master clkleaf]
+    add_buffers $clock_net $free_leaves $branch_leaves $branch_master clkbranch
+    puts "spine: clock gates [llength $clock_gates], free flops [llength $free_flops], leaf and branch buffers $clock_buffer_count"
+    detailed_placement
+
+    # ------------------------------------------------------------------------
+    # Spine trunk
+    # ------------------------------------------------------------------------
+
+    # Only the net from the port is built, so the tree builder keeps the
+    # branches and leaves above.
     clock_tree_synthesis \
+        -clk_nets clk \
         -root_buf $clock_root_master \
         -buf_list $clock_buffer_list \
         -sink_clustering_enable \
         -dont_use_dummy_load \
         -repair_clock_nets
+
+    foreach gate $deep_gates {
+        set trunk_net [[$gate findITerm CLK] getNet]
+        foreach iterm [$trunk_net getITerms] {
+            if {[$iterm isOutputSignal]} { set trunk_buffer [$iterm getInst] }
+        }
+        [$gate findITerm CLK] connect [[$trunk_buffer findITerm A] getNet]
+        puts "[$gate getName] moved up to [[[$gate findITerm CLK] getNet] getName]"
+    }
 
     set spine_roots {}
     foreach iterm [$clock_net getITerms] {
@@ -183,14 +363,118 @@ if {$step eq "tree"} {
     set spine_root [lindex $spine_roots 0]
     puts "spine tree root [[$spine_root getInst] getName]"
 
+    # Port budgets count from the mean register arrival, which exists only now.
+    set ::clock_tree_built 1
+    read_constraints
+    estimate_parasitics -placement
+
+    # ------------------------------------------------------------------------
+    # Spine stage sizing
+    # ------------------------------------------------------------------------
+
+    proc slow_arrival {pin_name} {
+        sta::find_timing_cmd 0
+        set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+        return [dict get [::clock_arrival::at_vertex $vertex rise 1] clk slow]
+    }
+
+    # Moves inst along ladder by about one step for each size_step of
+    # lateness, up when late is positive. A cell below the ladder, such as a
+    # gate from synthesis, counts as one step under its foot.
+    proc step_size {inst ladder late} {
+        set index [lsearch $ladder [[$inst getMaster] getName]]
+        set steps [expr {max(-2, min(3, round($late / $::size_step)))}]
+        set next [expr {max(0, min([llength $ladder] - 1, $index + $steps))}]
+        if {$next != $index} { $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $next]] }
+    }
+
+    # The ladders are the lane's, so that both trees hold the same cells.
+    set gate_ladder   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+    set buffer_ladder {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set pad_master    BUFx2_ASAP7_75t_L
+    set pad_threshold 10e-12
+    set branch_delay  55e-12
+    set size_step     12e-12
+
+    set branches $clock_gates
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbranch_* [$inst getName]]} { lappend branches $inst }
+        if {[string match clkleaf_* [$inst getName]]} { lappend leaves $inst }
+    }
+
+    # Branches to a common delay, up to the latest input they reach. Every
+    # branch is timed before any is resized, because each change retimes
+    # the whole tree.
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set changes {}
+        foreach branch $branches {
+            set gate [string match ICG* [[$branch getMaster] getName]]
+            set input  [$branch getName]/[expr {$gate ? "CLK" : "A"}]
+            set output [[$branch findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+            set reached [lmap point [clock_loads $output] {
+                slow_arrival [[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]
+            }]
+            lappend changes [list $branch [expr {$gate ? $gate_ladder : $buffer_ladder}] \
+                [expr {[tcl::mathfunc::max {*}$reached] - [slow_arrival $input] - $branch_delay}]]
+        }
+        set worst [tcl::mathfunc::max {*}[lmap change $changes {expr {abs([lindex $change 2])}}]]
+        puts [format "branch round %d: worst %.1f ps from %.0f ps" $round [expr {$worst * 1e12}] [expr {$branch_delay * 1e12}]]
+        foreach change $changes { step_size {*}$change }
+    }
+
+    # A leaf that is early at the foot of its ladder gets a small buffer in
+    # front of its input, since a smaller leaf would break the slew limit at
+    # its flops.
+    proc pad_leaf {leaf master} {
+        set block [ord::get_db_block]
+        set name clkpad_[incr ::clock_buffer_count]
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        set input [$leaf findITerm A]
+        [$pad findITerm A] connect [$input getNet]
+        [$pad findITerm Y] connect $net
+        $input connect $net
+        lassign [$leaf getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+    }
+
+    # Leaves to the median flop arrival
+    for {set round 0} {$round < 6} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach leaf $leaves {
+            set sinks [lmap point [clock_loads [[$leaf findITerm Y] getNet]] {lindex $point 0}]
+            set times [lmap sink $sinks {slow_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName]}]
+            lappend arrivals [list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+        set means  [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
+        set target [lindex $means [expr {[llength $means] / 2}]]
+        set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 2}]]
+        set latest   [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 3}]]
+        puts [format "leaf round %d: flops from %.1f to %.1f ps, median leaf %.1f ps" $round [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
+        set padded 0
+        foreach entry $arrivals {
+            set leaf [lindex $entry 0]
+            set late [expr {[lindex $entry 1] - $target}]
+            if {$late < -$pad_threshold && [[$leaf getMaster] getName] eq [lindex $buffer_ladder 0]} {
+                pad_leaf $leaf $pad_master
+                incr padded
+            } else {
+                step_size $leaf $buffer_ladder $late
+            }
+        }
+        puts "leaf round $round: $padded leaves padded"
+    }
+    detailed_placement
+
     # ------------------------------------------------------------------------
     # Lane trunk
     # ------------------------------------------------------------------------
-
-    proc centre {iterm} {
-        set box [$iterm getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
 
     # Places a new buffer at x y (dbu) on input_net and returns its output net.
     proc add_clock_buffer {name master input_net x y} {
@@ -245,25 +529,27 @@ if {$step eq "tree"} {
     # Balance
     # ------------------------------------------------------------------------
 
-    # Port budgets count from the mean register arrival, which exists only now.
-    set ::clock_tree_built 1
-    read_constraints
-
     # A spine that is early gets a buffer ahead of its root, a spine that is
     # late gets one at the foot of the lane trunk. Both sit at the port. The
     # loop stops once the gap changes sign, and the last buffer is then sized
-    # to the smallest gap.
+    # to the smallest gap. The gap is the mean of the slow and the fast
+    # corner's, which the trees of one build keep close together.
     proc balance_gap {} {
         estimate_parasitics -placement
-        set figures [clock_figures $::balance_corner]
-        return [expr {([dict get $figures lane_mean] - [dict get $figures spine_mean]) * 1e12}]
+        set gaps {}
+        foreach corner {slow fast} {
+            set figures [clock_figures $corner]
+            lappend gaps [expr {([dict get $figures lane_mean] - [dict get $figures spine_mean]) * 1e12}]
+        }
+        puts [format "lane register mean minus spine mean: %+.1f ps at SS, %+.1f ps at FF" {*}$gaps]
+        return [expr {([lindex $gaps 0] + [lindex $gaps 1]) / 2}]
     }
 
     set delay_count 0
     set last_gap {}
     for {set round 0} {$round < $balance_rounds} {incr round} {
         set gap [balance_gap]
-        puts [format "balance round %d: spine mean %+.1f ps from the lane register mean at %s" $round [expr {-$gap}] $balance_corner]
+        puts [format "balance round %d: spine mean %+.1f ps from the lane register mean" $round [expr {-$gap}]]
         if {abs($gap) <= $balance_tolerance} break
         if {$last_gap ne "" && $gap * $last_gap < 0} break
         set last_gap $gap
@@ -330,7 +616,17 @@ set_timing_derate -early -clock -net_delay  0.95
 set_timing_derate -late  -clock -cell_delay 1.05
 set_timing_derate -late  -clock -net_delay  1.05
 sta::set_crpr_enabled 1
+
+# The hold buffers are the instances that the repair adds. Their names go
+# to a list, from which the cell shares are counted.
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 repair_hold_in_two_passes $hold_margin
+set hold_list [open $build_dir/reports/hold_buffers_cts.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { puts $hold_list [$inst getName] }
+}
+close $hold_list
 
 detailed_placement
 optimize_mirroring

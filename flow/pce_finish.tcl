@@ -80,6 +80,14 @@ foreach net {VDD VSS} {
 }
 puts "feed points checked: $sources"
 
+# The lane views and layout that the block is assembled from, as
+# sha256sum prints them. Flat timing checks its lane netlist and SPEF
+# against this list.
+set lane_sources [list $::env(LANE_VIEW_DIR)/pce_lane.v $::env(LANE_VIEW_DIR)/pce_lane.spef \
+    $::env(LANE_VIEW_DIR)/pce_lane.lef $::env(LANE_GDS)]
+exec sha256sum {*}$lane_sources > $build_dir/reports/lane_sources.txt
+puts [exec cat $build_dir/reports/lane_sources.txt]
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $build_dir/6_final.odb
@@ -133,16 +141,18 @@ exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --lef-files {*}$lefs \
     --reference-dir $build_dir
 
-# The lanes come in as instances of the routed lane's own layout. Its
-# staging SRAMs have no layout and stay empty, as in the lane's GDS.
+# The kit's cells are merged first, with the lanes left empty. The lane's
+# own layout already holds every cell that it uses, so it is read last in
+# overwrite mode, which keeps one definition of each cell. Read in the
+# stock way, the lane's copies were added on top of the kit's and every
+# cell was drawn twice.
 set lane_gds $project_root/$::env(LANE_GDS)
 if {![file exists $lane_gds]} { error "no lane layout at $lane_gds" }
 set cell_gds {}
 foreach flavour $flavours {
     lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $flavour]_220121a.gds
 }
-lappend cell_gds $lane_gds
-set ::env(GDS_ALLOW_EMPTY) fakeram7_64x256
+set ::env(GDS_ALLOW_EMPTY) "fakeram7_64x256|$lane_master"
 exec klayout -zz \
     -rd design_name=[[ord::get_db_block] getName] \
     -rd in_def=$build_dir/6_final.def \
@@ -152,6 +162,52 @@ exec klayout -zz \
     -rd tech_file=$gds_tech \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# Lane insertion. Every cell that the kit's layouts define must come out
+# with exactly the kit's shapes, or it is drawn twice.
+set lane_merge {
+import sys
+import klayout.db as db
+
+out_file, lane_file, lane_cell = sys.argv[1:4]
+kit_files = sys.argv[4:]
+
+layout = db.Layout()
+layout.read(out_file)
+lane = db.Layout()
+lane.read(lane_file)
+if abs(lane.dbu - layout.dbu) > 1e-9:
+    sys.exit(f"lane layout unit {lane.dbu} differs from the block's {layout.dbu}")
+if not layout.cell(lane_cell).is_empty():
+    sys.exit(f"{lane_cell} is not empty before the lane is read")
+
+options = db.LoadLayoutOptions()
+options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+layout.read(lane_file, options)
+if layout.cell(lane_cell).is_empty():
+    sys.exit(f"{lane_cell} is still empty")
+tops = [cell.name for cell in layout.top_cells()]
+if len(tops) != 1:
+    sys.exit(f"top cells after the lane merge: {tops}")
+
+def shape_count(cell):
+    return sum(cell.shapes(layer).size() for layer in cell.layout().layer_indexes())
+
+kit = {}
+for name in kit_files:
+    library = db.Layout()
+    library.read(name)
+    for cell in library.each_cell():
+        kit[cell.name] = shape_count(cell)
+
+names = [cell.name for cell in layout.each_cell()]
+doubled = [name for name in names if name in kit and shape_count(layout.cell(name)) != kit[name]]
+if doubled or len(names) != len(set(names)):
+    sys.exit(f"cells not drawn once: {doubled[:10]}")
+print(f"lane merge: {len(names)} cells, {sum(name in kit for name in names)} kit cells each drawn once")
+layout.write(out_file)
+}
+exec $::env(PYTHON_EXE) -c $lane_merge $build_dir/6_final.gds $lane_gds $lane_master {*}$cell_gds >@ stdout 2>@ stderr
 puts "wrote $build_dir/6_final.gds"
 
 if {[llength $failures]} {

@@ -25,11 +25,21 @@ read_constraints
 set_flow_dont_use
 source $platform_dir/setRC.tcl
 set_max_transition $macro_pin_slew [current_design]
-set_wire_rc -clock -layers {M5 M6 M7}
 
-# M8 and M9 carry only the grid.
+# The clock tree is estimated on M5 and M6, as in the lane, and may also
+# take M7, the only layer that crosses a lane. Held to M5 and M6, the
+# clock nets that cross a lane overflowed the global route by 9,043. M8
+# and M9 carry only the grid.
+set_wire_rc -clock -layers {M5 M6}
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+# The spine column under the notch carries the mesh stop nets, the hold
+# buffers of the mesh inputs and the north lanes' fill pins, which the
+# lane of R06 gathers at its top. With a quarter of every layer held back
+# there, the global route overflowed by 8,923. With a tenth, 116 were left
+# in a few gcells under the notch floor, which are passed on to the
+# detailed router, so each global route allows congestion. The router's
+# markers are counted in the final stage.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
 
 # The tree builder gives its root nets a double-spacing rule. Incremental
 # routing during repair then took such a net off an edge that it had never
@@ -47,6 +57,7 @@ puts "non-default rules taken off $cleared nets"
 pin_access
 global_route \
     -congestion_iterations 50 \
+    -allow_congestion \
     -congestion_report_file $build_dir/reports/5_route_congestion.rpt \
     -verbose
 
@@ -107,7 +118,15 @@ if {$step eq "global"} {
     # weak *xp* cells, so they are offered here alone.
     set_dont_use [get_lib_cells {*/BUF* */HB*}]
     unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_R]
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization -verbose
+    set hold_list [open $build_dir/reports/hold_buffers_route.txt w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} { puts $hold_list [$inst getName] }
+    }
+    close $hold_list
     unset_dont_use [get_lib_cells */BUF*]
     set_flow_dont_use
 
@@ -121,6 +140,7 @@ if {$step eq "global"} {
     check_placement -verbose
     global_route \
         -congestion_iterations 50 \
+        -allow_congestion \
         -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt \
         -verbose
     estimate_parasitics -global_routing
@@ -130,11 +150,10 @@ if {$step eq "global"} {
     corner_report $build_dir/reports/5_route_global.rpt
 
     # Detailed routing starts only from a global route that nearly meets
-    # timing. The setup bar allows for the lane scan outputs, whose own
-    # drive leaves 40 to 55 ps missing on the 300 um to the south edge.
+    # timing.
     set worst_setup [sta::worst_slack -corner slow -max]
     set worst_hold  [tcl::mathfunc::min [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
-    if {$worst_setup < -60 || $worst_hold < -10} {
+    if {$worst_setup < -30 || $worst_hold < -10} {
         error [format "global route leaves setup at %.1f ps and hold at %.1f ps" $worst_setup $worst_hold]
     }
     exit

@@ -19,7 +19,11 @@ set macro_libs(FF) [list $lane_views/pce_lane_fast.lib]
 
 # The outline follows the placed lane: two lanes and a channel on each
 # side of the spine column, and a channel at every edge. The lanes count
-# in the block's utilization, so repair is allowed up to 95%.
+# in the block's utilization, so repair is allowed up to 95%. The fill
+# distributor's 3,400 flops and their hold buffers gather under the notch,
+# beside the mesh stop pins and the north lanes' fill pins. Placed at a
+# density of 0.60, they left the global route 497 short there, so the
+# spine is spread at 0.45.
 set lane_master            pce_lane
 set lane_orients           {u_lane0 R0 u_lane1 MY u_lane2 R0 u_lane3 MY}
 set channel                4.0
@@ -28,7 +32,7 @@ set notch_width            16.0
 set notch_depth            20.0
 set core_margin            0.54
 set lane_halo              1.08
-set place_density          0.60
+set place_density          0.45
 set max_repair_utilization 95
 
 # Scan and fill nets run up to 300 um between the south edge, the spine and

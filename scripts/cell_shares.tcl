@@ -14,9 +14,25 @@ proc verdict {ok name detail} {
 }
 set failed 0
 
-# Fillers, taps and macros are left out of both counts. Hold buffers are
-# the cells that repair_timing -hold names hold*.
-proc count_cells {block} {
+# Hold buffers are the instances named in the lists that every hold repair
+# of a level writes, as reports/hold_buffers_STAGE.txt. A level without a
+# list fails, since its hold buffers could not be told apart.
+proc hold_buffer_names {pattern} {
+    set files [glob -nocomplain $pattern]
+    if {![llength $files]} { error "no hold buffer list matches $pattern" }
+    set names [dict create]
+    foreach file [lsort $files] {
+        foreach name [split [string trim [exec cat $file]] "\n"] {
+            if {$name ne ""} { dict set names $name 1 }
+        }
+        puts "hold buffer list $file"
+    }
+    return $names
+}
+
+# Fillers, taps and macros are left out of both counts. A listed buffer
+# that a later repair removed is no longer in the database and not counted.
+proc count_cells {block hold_names} {
     set counts [dict create cells 0 slvt 0 area 0.0 hold_count 0 hold_area 0.0]
     set units [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
@@ -28,7 +44,7 @@ proc count_cells {block} {
         if {[string match *_ASAP7_75t_SL $name]} { dict incr counts slvt }
         set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
         dict set counts area [expr {[dict get $counts area] + $cell_area}]
-        if {[string match hold* [$inst getName]]} {
+        if {[dict exists $hold_names [$inst getName]]} {
             dict incr counts hold_count
             dict set counts hold_area [expr {[dict get $counts hold_area] + $cell_area}]
         }
@@ -54,8 +70,8 @@ proc check_shares {name counts} {
 # ----------------------------------------------------------------------------
 
 # At the block level the lanes are abstracts, so the block's own cells are
-# the spine's. The block as a whole adds the lane's final database once for
-# every lane instance.
+# the spine's. The block as a whole adds the lane's final database and its
+# hold buffer lists once for every lane instance.
 set verdicts {}
 if {[catch {
     source [file dirname [info script]]/../flow/common.tcl
@@ -70,10 +86,11 @@ if {[catch {
         if {![file readable $lane_database]} { error "lane database $lane_database not found" }
         set lane_instances [llength [get_macros pce_lane]]
         if {$lane_instances != 4} { error "$lane_instances instances of pce_lane in $database, not 4" }
+        set lane_lists [expr {[info exists ::env(LANE_HOLD_LISTS)] ? $::env(LANE_HOLD_LISTS) : "$project_root/build/pce_lane/reports/hold_buffers_*.txt"}]
         set lane_db [odb::dbDatabase_create]
         odb::read_db $lane_db $lane_database
-        set lane [count_cells [[$lane_db getChip] getBlock]]
-        set spine [count_cells $block]
+        set lane [count_cells [[$lane_db getChip] getBlock] [hold_buffer_names $lane_lists]]
+        set spine [count_cells $block [hold_buffer_names $build_dir/reports/hold_buffers_*.txt]]
         check_shares pce_lane $lane
         check_shares spine $spine
         set whole $spine
@@ -82,7 +99,7 @@ if {[catch {
         }
         check_shares pce $whole
     } else {
-        check_shares $level [count_cells $block]
+        check_shares $level [count_cells $block [hold_buffer_names $build_dir/reports/hold_buffers_*.txt]]
     }
 } message]} {
     puts "FAIL could_not_run     $message"

@@ -19,15 +19,43 @@ set block_netlist [setting FLAT_BLOCK_NETLIST $project_root/build/pce/6_final.v]
 set block_spef    [setting FLAT_BLOCK_SPEF    $project_root/build/pce/6_final.spef]
 set lane_views    [setting FLAT_LANE_VIEWS    [file join $project_root [setting LANE_VIEW_DIR build/pce_lane/views]]]
 set lane_netlist  [setting FLAT_LANE_NETLIST  $lane_views/pce_lane.v]
+set lane_spef     [setting FLAT_LANE_SPEF     $lane_views/pce_lane.spef]
 set sdc_dir       [setting FLAT_SDC_DIR       $project_root/constraints]
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
 
-# The lane views must be those that the block was assembled from, which is
-# why they follow the block flow's LANE_VIEW_DIR.
+set lane_sources  [setting FLAT_LANE_SOURCES  $project_root/build/pce/reports/lane_sources.txt]
 
-# ASAP7 has one set of RC rules, so the block has one SPEF for every corner.
-# The lane writes a copy a corner.
-array set lane_spef_role {SS slow TT typical FF fast}
+# ASAP7 has one set of RC rules, so each level has one SPEF for every
+# corner. The lane's copies a corner differ from its hand-off SPEF only in
+# their date line, and the hand-off SPEF is the one that is checked and read.
+
+# ----------------------------------------------------------------------------
+# Lane sources
+# ----------------------------------------------------------------------------
+
+# The block's final stage lists the lane netlist, SPEF, LEF and GDS that it
+# was assembled from, one sha256sum line each. The lane netlist and SPEF
+# read here must match the first two by content. Returns the differences
+# found.
+proc lane_source_faults {} {
+    if {![file readable $::lane_sources]} { return [list "no lane source list $::lane_sources"] }
+    set lines [split [string trim [exec cat $::lane_sources]] "\n"]
+    if {[llength $lines] != 4} { return [list "$::lane_sources has [llength $lines] lines, not 4"] }
+    foreach line $lines {
+        if {![regexp {^([0-9a-f]{64})  (.+)$} $line -> sum path]} { return [list "unreadable line '$line' in $::lane_sources"] }
+        lappend recorded $sum $path
+    }
+    set checked [list netlist $::lane_netlist {*}[lrange $recorded 0 1] SPEF $::lane_spef {*}[lrange $recorded 2 3]]
+    set faults {}
+    foreach {kind file sum path} $checked {
+        if {![file readable $file]} {
+            lappend faults "lane $kind $file not found"
+        } elseif {[lindex [exec sha256sum $file] 0] ne $sum} {
+            lappend faults "lane $kind $file differs from $path, which the block was assembled from"
+        }
+    }
+    return $faults
+}
 
 # ----------------------------------------------------------------------------
 # Flat session
@@ -131,13 +159,12 @@ proc load_flat {mode corner} {
     } else {
         lappend faults "block SPEF $::block_spef not found, so the block's nets carry no parasitics"
     }
-    set lane_spef $::lane_views/pce_lane_$::lane_spef_role($corner).spef
-    if {[file readable $lane_spef]} {
+    if {[file readable $::lane_spef]} {
         foreach name $::lane_instances {
-            foreach message [caught_warnings [list read_spef -path $name $lane_spef]] { lappend faults "$name SPEF: $message" }
+            foreach message [caught_warnings [list read_spef -path $name $::lane_spef]] { lappend faults "$name SPEF: $message" }
         }
     } else {
-        lappend faults "lane SPEF $lane_spef not found, so the lanes' nets carry no parasitics"
+        lappend faults "lane SPEF $::lane_spef not found, so the lanes' nets carry no parasitics"
     }
 
     # Every driver must be annotated, including nets that cross into a lane.
@@ -220,6 +247,9 @@ set timer       [auto_execok sta]
 # Each is held to a time and a memory limit, so that a run gone wrong ends
 # as a failure instead of filling the shared machine.
 set failed 0
+set source_faults [lane_source_faults]
+if {[llength $source_faults]} { set failed 1 }
+
 set rows {}
 foreach corner $corners {
     foreach mode $modes {
@@ -293,6 +323,16 @@ foreach row $rows {
 }
 puts "slack in ps; worst paths in $out_dir/flat_MODE_CORNER.rpt"
 puts ""
+foreach fault $source_faults {
+    puts [format "FAIL %-16s %s" lane_sources $fault]
+}
+if {![llength $source_faults]} {
+    puts [format "PASS %-16s %s" lane_sources "lane netlist and SPEF match $lane_sources"]
+}
+if {![llength $rows]} {
+    puts [format "FAIL %-16s %s" sessions "no mode and corner was timed"]
+    set failed 1
+}
 foreach row $rows {
     lassign $row mode corner ok figures faults
     foreach fault $faults {

@@ -52,6 +52,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
 
+# The functional SDC declares the scan inputs false, so they count as
+# asynchronous there. Inside the lanes they reach only scan muxes that
+# scan_en holds on their data inputs, so no value is ever captured.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+modes  = ["func"]
+reason = "scan_in is valid in shift mode only; in functional mode scan_en = 0 deselects every scan data pin that it reaches in the lanes, and shift mode times these paths"
+
 # ----------------------------------------------------------------------------
 # Constant outputs
 # ----------------------------------------------------------------------------
