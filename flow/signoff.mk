@@ -112,6 +112,16 @@ own-checks-fail:
 	    LANE_DB=$(SIGNOFF_LANE_DB) UTILIZATION_LIMIT_PCT=10 CHANNEL_LIMIT_UM=1 $(check_openroad) scripts/check_final_layout.tcl)
 	$(call must_fail,cell_shares_limit,^FAIL slvt_share_pce +[0-9]+ of [0-9]+ cells,\
 	    LANE_DB=$(SIGNOFF_LANE_DB) SLVT_LIMIT_PCT=-1 HOLD_BUFFER_LIMIT_PCT=0 LEVEL=pce BUILD_DIR=build/pce $(check_openroad) scripts/cell_shares.tcl)
+	$(call must_fail,flat_clocks_limit_ff,^FAIL .*skew.* against 5,\
+	    FLAT_OUT=$(BAD_DIR)/flat_clocks_ff FLAT_CORNERS=FF FLAT_INSERTION_LIMIT_PS=100 FLAT_LOCAL_SKEW_LIMIT_PS=5 FLAT_BLOCK_SKEW_LIMIT_PS=5 \
+	    $(check_sta) scripts/flat_clocks.tcl)
+	$(call must_fail,scan_shift_cut_chain,^SCAN FAIL,\
+	    SCAN_OUT=$(BAD_DIR)/scan_cut SCAN_CUT=5 scripts/scan_shift.sh pce_lane $(SIGNOFF_LANE_DB))
+	$(call must_fail,scan_enable_pulse,Assertion failed in [^:]*functional_mode,\
+	    build/signoff/pce/bench/obj/bench +test=workload +scan_pulse=3000 +period_ns=0.889)
+	$(call must_fail,check_budgets_changed,^FAIL func_spine_input_max,\
+	    sed -E "s/-max [0-9.]+ (\$$spine_inputs)/-max 1 \1/" constraints/pce_lane_func.sdc > $(BAD_DIR)/pce_lane_func_changed.sdc && \
+	    python3 scripts/check_budgets.py --func-sdc $(BAD_DIR)/pce_lane_func_changed.sdc)
 	@cat $(BAD_DIR)/results.txt
 	@if grep -q '^FAIL' $(BAD_DIR)/results.txt; then echo "OWN CHECKS FAIL: a check passed a bad input"; exit 1; fi
 	@echo "OWN CHECKS PASS: every new check failed on its bad input"
