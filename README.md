@@ -9,22 +9,25 @@ top-level logic and four mirrored instances of the hardened lane partition
 `pce_lane`, one for each data-array quadrant, with two 64 x 256 staging SRAMs
 in each lane.
 
-![Routed block with its four lanes, M4 to M7 (R07)](runs/pce_route.png)
+![Routed block of R10 with its four lanes of R06, M4 to M8](runs/pce_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS with hand-off
-views and have had whole `signoff run`s, and both gave SIGNOFF FAIL. The
-lane (R06) misses hold at its spine-facing inputs by up to 28 ps at FF,
-setup by 1.9 ps, data slew on 6 pins and its share of the VSS drop. The
-block (R07), which still holds the earlier lane of R05, misses setup on its
-scan ports by 52 ps and hold by 4.7 ps, and flat timing across both levels
-misses setup by 66 ps and hold by 15 ps. DRC, LVS, routing, clocks, IR drop
-at the top, equivalence and the gate-level bench pass at both levels.
+The design is **not signed off**. Both levels are routed to GDS and views
+and have had whole `signoff run`s, and both gave SIGNOFF FAIL. The lane
+(R09) misses setup by 77 ps on one staging SRAM's write data, hold by up to
+11 ps in functional mode and 48 ps in shift mode, and slew on 8 pins. The
+next lane (R11), signed off in part, misses setup by 24 ps, hold by 2.9 ps
+and slew on one pin, with hold buffers over their share. The
+block (R10), built on the lane of R06, misses setup by 8.7 ps, hold by
+4.8 ps, slew on 36 scan-enable pins and its share of the VDD drop, and flat
+timing across both levels misses hold by 13 ps. DRC, LVS, routing, clocks,
+equivalence, the gate-level bench and the lane's IR drop pass.
 
 ## Targets and results
 
 The targets of the specification are given against the measured results in
-the following table. Lane figures come from the whole sign-off run of R06
-(commit 08a2ae4) unless the row names another run. Figures that rest on the
+the following table. Lane figures come from the whole sign-off run of R09
+(commit 7e1449c) and block figures from that of R10 (commit 9e35bd2, on the
+lane of R06) unless the row names another run. Figures that rest on the
 SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
@@ -32,65 +35,110 @@ SRAM's typical-only view are estimates.
 | Throughput, all-hit pages | at least 500 lines per 1,000 cycles | 500 | bench `test=workload`, R03 |
 | Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R03 |
 | Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R03 |
-| Lane size | about 26,000 cells | 25,626 synthesized | R06 |
-| Spine size | about 16,000 cells | 21,657 synthesized | R07 |
-| Setup, lane, SS, 5% OCV, extracted | 0 ps | **-1.9 ps** (5 endpoints) | R06 |
-| Hold, lane, SS / TT / FF | 0 ps | **-11.3 / -19.9 / -28.0 ps** | R06 |
-| Setup and hold, block (lanes by their views) | 0 ps | **setup -52.3 ps** at SS on scan ports only, **hold -4.7 ps** at FF | R07 |
-| Flat timing across both levels | 0 ps | **setup -65.7 ps** at SS, **hold -7.7 / -14.9 ps** at SS / FF | R07 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 217.9 ps (own clock report); block 496.4 ps, port to the latest pin (flat) | R06, R07 |
-| Skew | 80 ps in a partition, 100 ps across | lane 57.2 ps; flat: 56.6 ps in each lane, 73.8 ps in the spine, 83.5 ps across | R06, R07 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 54.8 ps | R06 |
-| Hold buffers | under 8% of standard-cell area | lane 7.24%; spine 5.27%; **block 8.31%** with the lanes of R05 | R06, R07 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R06, R07 |
-| Lane utilization | 52% | 51.4% routed | R06 |
+| Lane size | about 26,000 cells (planned 25,628) | 25,626 synthesized | R09 |
+| Spine size | about 16,000 cells (planned 21,700) | 21,657 synthesized | R07 |
+| Setup, lane, SS, 5% OCV, extracted | 0 ps | **-76.9 ps** (33 endpoints); R11: **-24.1 ps** (23) | R09, R11 |
+| Hold, lane, func, SS / TT / FF | 0 ps | **-11.0 / -3.0 / -8.5 ps**; R11: met / **-0.9 / -2.9 ps** | R09, R11 |
+| Hold, lane, shift, SS / FF | 0 ps | **-48.0 / -34.6 ps**; R11: met / **-2.9 ps** | R09, R11 |
+| Setup and hold, block (lanes by their views) | 0 ps | **setup -8.7 ps** at SS, **hold -4.8 ps** at FF | R10 |
+| Flat timing across both levels | 0 ps | setup **-8.7 ps** at SS, hold **-13.0 / -13.3 ps** at SS / FF | R10 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 235.1 ps (own clock report); block 496.4 ps, port to the latest pin (flat) | R09, R07 |
+| Skew | 80 ps in a partition, 100 ps across | lane 54.0 ps; spine 31.2 ps (placement parasitics); flat: 56.6 ps in each lane, 83.5 ps across | R09, R10, R07 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 50.0 ps | R09 |
+| Hold buffers | under 8% of standard-cell area | lane 6.72% (R11: **8.39%**); block 7.09% at the tree, with the lane's hold buffers of R06 taken by name | R09, R11, R10 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R09, R10 |
+| Lane utilization | 52% | 51.3% routed | R09 |
 | Top channels | at most 12 um | 4.00 to 4.09 um | R07 |
-| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane **0.56%** on VSS; block 1.37% on VDD, 0.88% on VSS | R06, R07 |
-| Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); the 16 chains of the routed lane and the spine's 16 in the routed block shift in `scripts/scan_shift.sh` | R02, R06, R07 |
-| Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | R08 |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | R08 |
+| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.30% VDD, 0.33% VSS (R11: 0.31%, 0.33%); block **2.11%** on VDD | R09, R11, R10 |
+| Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); all 80 chains of the routed block shift through its ports | R02, R07 |
+| Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,434 um2 | R09 |
 
 ## Status
 
 Every miss stands in `signoff/pending` with its figure and its run. The
-main open items are the lane's hold at its spine-facing inputs, whose clock
-lands up to 40 ps after the register mean at FF, the lane's VSS drop, and
-the items of the block listed there. The routed database's ECO stage only
-measures, because its repair round broke the detailed route (R06). The
-block was assembled from the lane of R05, whose outline is smaller than the
-lane of R06, so the block does not contain the latest lane.
+lane's hold misses of R06 came from the way the budgets are timed, not from
+a late tree: at FF its spine-facing input registers arrive within -8.7 and
++5.6 ps of the mean (R09), but the budget's reference register shares only
+the clock port with them, so the hold check carries about 14 ps of OCV. The
+lane now counts 20 ps of the spine's launch as its minimum input delay,
+which the block's hold repair and flat timing hold the spine to.
 
-The next changes follow from these runs. The lane's spine-port registers
-need clock leaves that land on the register mean at both corners, so that
-hold buffers fit under setup. The ECO's detailed route must keep the routed
-lane intact. The lane's grid needs a finer strap pitch where the VSS drop
-peaks. The block's scan ports need the lane's scan pins nearer the south
-edge or repeaters on M7. The block must then be rebuilt on the lane of R06.
+The lane of R11 cuts the scan ports' functional false paths to setup so
+that the flow repairs their hold, keeps the spine's launch in shift mode
+and repairs hold and slew with more margin. Its partial sign-off (slack,
+electrical and IR only) gave setup -24.1 ps and hold -2.9 ps at FF, but its
+hold buffers rose to 8.39%. The last setup and hold misses are for the ECO
+stage, whose detailed
+route no longer starts over (570 markers after its first pass, against
+625,601) but does not yet converge, so it measures by default. The block
+must be rebuilt on the final lane, and its VDD drop, which now counts each
+lane's 20 mW, needs a denser top grid.
 
 ## Known weaknesses
 
-- The comment in both functional-mode SDCs that scan inputs are not timed
-  is wrong. Hold on the scan data pins is timed in functional mode too, and
-  takes 58% of the block's hold buffers, which shift mode needs anyway.
-- Port budgets count from a reference register that shares little of the
-  capturing register's clock path, so each lane input pays about 23 ps of
-  OCV at FF.
-- The clock tree stage checks clock-pin slew on placement parasitics
-  (41.7 ps against 54.8 ps at sign-off in R06).
-- At the block's placement the lane's model latency is counted on top of the
-  propagated clock, so placement timing on lane outputs is about 228 ps
-  optimistic.
-- Nothing checks that the lane netlist and SPEF read by the flat scripts are
-  those that the block was assembled from. `LANE_VIEW_DIR` and
-  `SIGNOFF_LANE_DB` must be set together.
-- Hold buffers are counted by the instance name prefix `hold`.
-- The block's GDS merge draws the lane's standard cells twice.
+- The budget's reference register shares only the clock port with a
+  capturing register, so each lane port pays OCV on both whole clock paths.
+- The clock tree stage checks clock-pin slew on placement parasitics.
+- At the block's placement, lane inputs time about 110 to 145 ps
+  optimistic and lane outputs about 45 ps, against the routed block (R07),
+  because ideal clocks carry neither the model's minimum clock path nor the
+  clock OCV.
+- The block's shift-mode SDC holds `scan_en` at the port, where the timer
+  stops the clock at every clock gate, so shift timing at the block sees
+  only the free flops. The lane's holds it at the flops (from R09). The
+  block's functional false paths on the scan ports are still full, and its
+  flow repairs their hold in a session of its own.
+- The block of R10 was built before the fix in `flow/pce_cts.tcl` that
+  keeps the scan enable out of the shift-mode hold repair, which put delay
+  cells on the enable tree (36 pins over the slew limit).
 - The staging SRAM has a typical view only, so every figure on its paths is
-  an estimate, and the block's power counts the lanes only through their
-  Liberty views.
-- The bench predicts the entry generation only where the entry is known,
-  its fill-age case depends on the spine's fixed fill timing, and its
-  failure sweep covers lane 0 only.
+  an estimate.
+- The bench checks the generation bit of a memory read only where it knows
+  every allocation of that tracker entry since the last reset. A line that
+  hits or has a source error takes an entry that no port shows, because the
+  interface leaves the choice among free entries open. After such a line,
+  every entry of its lane that is not known to hold a miss, and every entry
+  freed up to 8 cycles after it, goes unchecked until its next memory read.
+  Over the twelve runs 8,230 of 15,013 memory reads are checked. The
+  generation round of `test=reset`, which copies misses only, checks every
+  entry of every lane. The fill-age case depends on the spine's fixed fill
+  timing.
+- The scan shift simulation has no delays, so it checks the chains'
+  connections, not their timing, and it compares the LVT cells with their
+  RVT models through the Liberty logic only.
+
+## Hand-off
+
+`make handoff` builds both levels to GDS and views and collects the
+hand-off in `build/handoff/`; `make handoff-views` collects it from the
+databases as they stand. Every file is copied from the stage that made it,
+except the shift-mode views and SDCs, which `flow/handoff_views.tcl` writes
+in one session per corner. The block's lane is compared by content with the
+list that the block's final stage writes, and the hand-off stops if they
+differ. No hand-off of the final layouts has been built yet. The first,
+from the block of R07 and the lane of R05, gave the clock arrivals in
+`runs/clock_arrivals.rst`. The files are given in the following table.
+
+| File | Use |
+|---|---|
+| `pce_lane/pce_lane.gds` | lane layout |
+| `pce_lane/pce_lane.lef` | lane abstract |
+| `pce_lane/pce_lane_func_{slow,typical,fast}.lib` | lane timing views, functional mode, SS, TT and FF |
+| `pce_lane/pce_lane_shift_{slow,typical,fast}.lib` | the same in scan shift mode |
+| `pce_lane/pce_lane.v` | lane netlist |
+| `pce_lane/pce_lane.spef` | lane parasitics; the kit has one set of RC rules, so one file serves SS, TT and FF |
+| `pce_lane/pce_lane_{func,shift}.sdc` | lane constraints by mode |
+| `pce/pce.gds` | block layout with the four lanes merged, each cell drawn once |
+| `pce/pce.v`, `pce/pce_lane.v` | block netlist and the netlist of its lane |
+| `pce/pce.spef`, `pce/pce_lane.spef` | block parasitics, and the lane's for each of `u_lane0` to `u_lane3` |
+| `pce/pce_{func,shift}.sdc` | block constraints by mode |
+| `clock_arrivals_{SS,TT,FF}.tsv` | clock arrival at every flop and SRAM clock pin of the four lanes and the spine |
+
+The partition abstract, its budgets and the integration notes are in
+`doc/integration.rst`. Release 1.0 has not been made: it waits for the
+final layouts of both levels.
 
 ## RTL freeze
 
@@ -130,8 +178,8 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the block
 and `lock,design,bench,coverage` on the lane, the four-state check, the lane
 flow through placement with its floorplan check (and that check's failing
-case), the scan shift simulation of the placed lane, `signoff run --early`
-on both levels and the size check against the specification's estimates.
+case), the scan shift simulation of the placed lane and `signoff run
+--early` on both levels.
 
 `make signoff` builds both levels from a clean checkout to GDS and views
 and then runs `signoff run` whole on each level, flat timing and clock
