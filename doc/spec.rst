@@ -423,11 +423,13 @@ smaller than ``BUFx4f``, which holds the clock-pin slew under 60 ps at TT. A
 leaf that is still early at that size gets a small buffer in front of it.
 
 At the block a trunk of the project's own runs from the clock port up the
-spine and branches over equal lengths to the four lane clock pins. The tree
-builder's tree for the spine's registers is delayed at its root until their
-mean arrival matches the lanes' mean register arrival. The two are matched
-at the fast corner, because the lane trunk slows less from FF to SS than the
-spine tree, and a match at SS left 1,820 quadrant inputs short of hold.
+spine and branches over equal lengths to the four lane clock pins. The
+spine's registers hang from a tree built like the lane's, from branches and
+16-flop leaves of ``BUFx4f`` to ``BUFx16f`` under a ``BUFx12f`` trunk, which
+is delayed at its root until the spine's mean arrival lies on the lanes'
+mean register arrival, taken as the mean of the SS and FF figures. The
+lanes' tree still grows 1.57 times from FF to SS against the spine's 1.71,
+so the spine is about 17 ps late at SS and 6 ps early at FF (R10).
 
 5.2 Reset
 ---------
