@@ -55,8 +55,15 @@ still part by about 22 ps between the corners.
 3. Result
 =========
 
-The verdict was SIGNOFF FAIL. The figures before and after are given in
-the following table.
+The whole run stopped with the session that ran it, after its timing,
+power, IR, LVS, routing, benches and equivalence, and before DRC, mutants,
+levels and goals. Those four were run again apart (``--only
+drc,mutants,levels,goals``, output ``build/signoff/pce.r10b``): DRC passed,
+mutants passed with the six known survivors, levels failed on the lane of
+R06, and goals could not be judged in a partial run. The verdict of the
+block is therefore FAIL on electrical and ir, open on slack and levels. The
+die is 223.18 × 384.75 um with the notch (85,869 um2 bounding box). The
+figures before and after are given in the following table.
 
 ==================================== ================= =============== ===============
 Figure                               Limit             R07             R10

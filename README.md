@@ -53,7 +53,7 @@ SRAM's typical-only view are estimates.
 | Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); all 80 chains of the routed block shift through its ports | R02, R07 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
-| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,434 um2 | R09 |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,434 um2; block 223.18 x 384.75 um, 85,869 um2 bounding box | R09, R10 |
 
 ## Status
 
