@@ -11,8 +11,9 @@ in each lane.
 
 ![Routed block of R10 with its four lanes of R06, M4 to M8](runs/pce_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and views
-and have had whole `signoff run`s, and both gave SIGNOFF FAIL. The lane
+The design is **not signed off**. Both levels are routed to GDS and views,
+and every check of `signoff run` has been run on each (the block's in two
+runs, R10), with SIGNOFF FAIL at both. The lane
 (R09) misses setup by 77 ps on one staging SRAM's write data, hold by up to
 11 ps in functional mode and 48 ps in shift mode, and slew on 8 pins. The
 next lane (R11), signed off in part, misses setup by 24 ps, hold by 2.9 ps
@@ -26,8 +27,8 @@ equivalence, the gate-level bench and the lane's IR drop pass.
 
 The targets of the specification are given against the measured results in
 the following table. Lane figures come from the whole sign-off run of R09
-(commit 7e1449c) and block figures from that of R10 (commit 9e35bd2, on the
-lane of R06) unless the row names another run. Figures that rest on the
+(commit 7e1449c) and block figures from the runs of R10 (commit 9e35bd2, on
+the lane of R06) unless the row names another run. Figures that rest on the
 SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
