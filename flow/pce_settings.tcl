@@ -87,3 +87,6 @@ set scan_chains      16
 set scan_first_chain 64
 set chain_cap        450
 set chain_limit      500
+# The spine's chains are regrouped by clock net within windows of this many
+# flops of the walk (see scan_stitch.tcl).
+set scan_group_flops 24

@@ -70,8 +70,17 @@ if {$step eq "global"} {
 
     set before [dict create]
     foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
-    # The hold margin also covers what detailed routing took from hold after
-    # global routing, 5 to 8 ps at FF in R09.
+    # Every endpoint is first repaired to the margin of the tree's repair.
+    # The functional data pins then get 16 ps, which also covers what
+    # detailed routing took from hold after global routing: 5 to 8 ps at FF
+    # in R09, and all of R11's routed misses were on data pins. The scan
+    # data pins are left at the first margin, since each shift hop runs from
+    # QN to the neighbouring flop on the same clock net, and at 16 ps they
+    # took a delay cell nearly every one (R11: 6,212 of 8,197 hold buffers).
+    # The exclusion lives in this session only.
+    repair_timing -hold -hold_margin 8 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]
     repair_timing -hold -hold_margin 16 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
     set_flow_dont_use
 

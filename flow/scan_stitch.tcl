@@ -91,6 +91,41 @@ proc snake {flops column_width backward} {
     return $order
 }
 
+# Flops on one clock net, the output of one clock gate or the free clock,
+# follow each other in a chain, in the order in which the walk first meets
+# them. The tree builder balances each such net as a unit, while the
+# branches of different nets differ by up to the lane's skew, so that a
+# shift path that changes branch needs delay cells for hold. Walking by
+# location alone changed branch at more than half the flops of the lane.
+# A level may bound the regrouping to windows of the walk
+# (scan_group_flops): in the spine's narrow column one clock net spans the
+# whole length of a band, and grouping over a half band put hops of 300 um
+# into its chains and overflowed its global route.
+proc by_clock_net {order} {
+    set window [expr {[info exists ::scan_group_flops] ? $::scan_group_flops : 0}]
+    if {$window <= 0} { set window [llength $order] }
+    set result {}
+    for {set first 0} {$first < [llength $order]} {incr first $window} {
+        set groups [dict create]
+        foreach flop [lrange $order $first [expr {$first + $window - 1}]] {
+            dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+        }
+        lappend result {*}[concat {*}[dict values $groups]]
+    }
+    return $result
+}
+
+proc clock_changes {order} {
+    set changes 0
+    set previous ""
+    foreach inst $order {
+        set net [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $net ne $previous} { incr changes }
+        set previous $net
+    }
+    return $changes
+}
+
 # The level is cut into one band of equal flop count a chain, each band
 # running away from the edge that holds the scan ports. A chain runs out
 # along one half of its band and back along the other, so that it starts
@@ -116,8 +151,9 @@ foreach flop $flops {
 set flops [lsort -integer -index 2 [lsort -integer -index 1 $turned]]
 set report [open $build_dir/reports/scan_chains.rpt w]
 puts $report "scan ports on the $port_side edge"
-puts $report [format "%-6s %-14s %-14s %6s %10s %10s" chain input output flops wire_um longest_um]
+puts $report [format "%-6s %-14s %-14s %6s %10s %10s %8s" chain input output flops wire_um longest_um clk_hops]
 set longest 0
+set total_hops 0
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$total * $chain / $scan_chains}]
@@ -128,8 +164,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set output "$scan_out_bus\[$bit\]"
 
     set half [expr {[llength $band] / 2}]
-    set order [concat [snake [lrange $band 0 [expr {$half - 1}]] $column_width 0] \
-                      [snake [lrange $band $half end] $column_width 1]]
+    set order [concat [by_clock_net [snake [lrange $band 0 [expr {$half - 1}]] $column_width 0]] \
+                      [by_clock_net [snake [lrange $band $half end] $column_width 1]]]
     set order [lmap flop $order {list [lindex $flop 0] {*}[centre [lindex $flop 0]]}]
 
     set point [port_point $input]
@@ -163,12 +199,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     remove_dead_drivers $tied
 
     set count [llength $order]
+    set hops [clock_changes $order]
+    set total_hops [expr {$total_hops + $hops}]
     set longest [expr {max($longest, $count)}]
-    puts $report [format "%-6d %-14s %-14s %6d %10.1f %10.1f" $bit $input $output $count [ord::dbu_to_microns $wire] [ord::dbu_to_microns $hop_longest]]
+    puts $report [format "%-6d %-14s %-14s %6d %10.1f %10.1f %8d" $bit $input $output $count [ord::dbu_to_microns $wire] [ord::dbu_to_microns $hop_longest] $hops]
 }
 
 puts $report ""
 puts $report "flops $total in $scan_chains chains, longest $longest, plan cap $chain_cap, limit $chain_limit"
+puts $report "shift paths that change clock net: $total_hops of [expr {$total - $scan_chains}]"
 if {$longest > $chain_cap} {
     puts $report "the longest chain exceeds the plan cap of $chain_cap flops"
 }
