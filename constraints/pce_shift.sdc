@@ -33,8 +33,13 @@ if {[llength $srams]} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds scan shift on, so every flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan shift on, so every flop loads its scan input. The
+# hold is set at the flops' SE pins, not at the port, because the timer
+# passes no clock through a clock gate whose SE is a constant 1, which left
+# the spine's gated registers unclocked. The gates' SE pins and the lanes'
+# scan_en pins stay on scan_en, which opens the gates in this mode.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

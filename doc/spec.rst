@@ -505,7 +505,14 @@ chains hold 431 or 432 flops. The spine's 6,325 flops fill its 16 chains
 with 395 or 396 each. Chains never cross a lane boundary. Scan flops are swapped in by
 the project's own script after the floorplan and the chains are stitched by
 location after global placement, because the flow's ``scan_replace`` step
-fails on ASAP7. In ``shift`` mode every flop is clocked.
+fails on ASAP7. Each chain walks its band out and back, and the flops of
+one clock net (one clock gate's output, or the free clock) follow each
+other within that walk, so that few shift hops cross between branches of
+the clock tree that the tree builder balances apart: 737 of the lane's
+6,886 hops change clock net, against 3,811 stitched by location alone. The
+spine regroups within windows of 24 flops of the walk, since one of its
+clock nets spans a whole band of its narrow column (1,775 of 6,309 hops).
+In ``shift`` mode every flop is clocked.
 
 Clock gates are ``ICGx*_ASAP7_75t_R`` cells behind the ``pce_clock_gate``
 wrapper, with ``SE`` tied to ``scan_en``. They gate the capture and output

@@ -57,24 +57,27 @@ pce_lane-route: pce_lane-cts
 	    ROUTE_STEP=global $(call backend_openroad,flow/route.tcl) && \
 	    ROUTE_STEP=detail $(call backend_openroad,flow/route.tcl))
 
-# One session a corner, as in sign-off. Hold repaired at FF or TT can cost
-# setup at SS, so the slow corner is checked again last. Each corner's
-# parasitics are extracted in a session of its own, because extraction drops
-# the router's patches from the database that it reads. ECO_REPAIR=0 only
-# measures each corner, and its value is part of the stage's stamp.
-# Measuring is the default, because the repair round's detailed route does
-# not converge (about 60 markers after 39 iterations for 28 changed cells).
+# One session a corner, as in sign-off: the slow corner repairs slew,
+# capacitance and setup, then FF and TT repair hold, and the slow corner is
+# measured again last, since hold repaired at FF or TT can cost setup there.
+# Each corner's parasitics are extracted in a session of its own, because
+# extraction drops the router's patches from the database that it reads. A
+# session that changes cells routes the lane again in detail on the kept
+# guides. ECO_REPAIR=0 only measures each corner, and its value is part of
+# the stage's stamp. Measuring is the default: on the lane of R12 the slow
+# corner's repair took 25 minutes to bring setup from -44 to -19 ps, with
+# its buffering refused (RSZ-0075), and was stopped before its route.
 ECO_REPAIR ?= 0
 eco_openroad = ECO_STEP=extract ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl) && \
-    ECO_STEP=repair ECO_REPAIR=$(ECO_REPAIR) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)
+    ECO_STEP=repair ECO_REPAIR=$(3) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)
 
 pce_lane-eco: pce_lane-route
 	$(call backend_stage,eco,$(BACKEND_DIR)/5_eco.odb,\
 	    $(BACKEND_DIR)/5_route.odb flow/eco.tcl $(BACKEND_COMMON) <(echo eco_repair=$(ECO_REPAIR)),\
-	    $(call eco_openroad,SS,5_route) && \
-	    $(call eco_openroad,FF,5_eco) && \
-	    $(call eco_openroad,TT,5_eco) && \
-	    $(call eco_openroad,SS,5_eco))
+	    $(call eco_openroad,SS,5_route,$(ECO_REPAIR)) && \
+	    $(call eco_openroad,FF,5_eco,$(ECO_REPAIR)) && \
+	    $(call eco_openroad,TT,5_eco,$(ECO_REPAIR)) && \
+	    $(call eco_openroad,SS,5_eco,0))
 
 pce_lane-final: pce_lane-eco
 	$(call backend_stage,final,$(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds,\

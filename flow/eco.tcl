@@ -20,9 +20,9 @@ set repairs [expr {$corner eq "SS" ? {design setup hold} : {hold}}]
 set setup_margin [dict get {SS 5 TT 45 FF 70} $corner]
 set hold_margin  3
 
-# Hold misses beyond this count belong to the clock tree. Hundreds of delay
-# cells would reroute a large part of the lane.
-set max_hold_endpoints 20
+# Hold misses beyond this count belong to the clock tree or the global
+# route's repair, not to an ECO: tens of endpoints, never hundreds.
+set max_hold_endpoints 60
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -136,9 +136,34 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
-global_route -start_incremental
+proc routed_wirelength {} {
+    set total 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { set total [expr {$total + [$wire length]}] }
+    }
+    return [ord::dbu_to_microns $total]
+}
+
+# Routing only the touched nets around the fixed wires of all others did not
+# converge (about 60 markers left after 39 iterations for 28 changed cells),
+# since the router may not move a wire that has no guide. With the routed
+# wires and guides in place the resizer estimated its edits from the global
+# routes and failed (RSZ-0074 with an incremental global route, a crash in
+# the router's callback without one). Every signal and clock wire and guide
+# is therefore removed before the repair, whose edits are estimated from
+# placement while every other net keeps its extracted parasitics, and the
+# level is routed again, global and detailed, as in its route stage. Only
+# new and resized cells move.
+set wirelength_before [routed_wirelength]
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net clearGuides
+    incr rerouted
+}
+est::set_parasitics_src placement
 
 if {"design" in $to_repair} {
     repair_design -slew_margin 5 -cap_margin 5 -max_utilization $max_repair_utilization
@@ -198,115 +223,40 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Routing of the touched nets
+# Routing again
 # ----------------------------------------------------------------------------
 
-# The wires are destroyed before the incremental global route ends, so that
-# it routes these nets again.
-set touched [dict create]
-foreach inst [concat $added $resized $moved] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
-    }
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
+if {$::env(LEVEL) eq "pce"} {
+    # As in the block's route stage: a tenth of each layer held back, and the
+    # few congested gcells under the notch passed on to the detailed router.
+    set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
+    set congestion {-allow_congestion}
+} else {
+    set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+    set congestion {}
 }
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
+pin_access
+global_route -congestion_iterations 50 {*}$congestion \
+    -congestion_report_file $build_dir/reports/5_eco_congestion_$role.rpt -verbose
 
-# A wire's encoding, entry by entry, patches included.
-proc wire_encoding {net} {
-    set wire [$net getWire]
-    set encoding {}
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        lappend encoding [$wire getOpcode $index] [$wire getData $index]
-    }
-    return $encoding
-}
-
-# The detailed router track-assigns every net that has guides, even one that
-# keeps its wires. The guides of nets with wires are therefore set aside
-# during the route and put back after it.
-proc set_guides_aside {nets} {
-    set saved [dict create]
-    foreach net $nets {
-        set guides {}
-        foreach guide [$net getGuides] {
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-        }
-        dict set saved $net $guides
-        $net clearGuides
-    }
-    return $saved
-}
-
-proc restore_guides {saved} {
-    dict for {net guides} $saved {
-        $net clearGuides
-        foreach guide $guides {
-            lassign $guide layer via_layer box congested
-            odb::dbGuide_create $net $layer $via_layer $box $congested
-        }
-    }
-}
-
-set rerouted {}
-set kept {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL"} { lappend rerouted $net } else { lappend kept $net }
-}
-foreach net $kept { set encoding_before($net) [wire_encoding $net] }
-set aside [set_guides_aside $kept]
-
-# The router can stop on a pin without access (DRT-1231) on a net that was
-# not touched. That net's wires are destroyed and its guides put back, and
-# the route is run again.
 set drc_report $build_dir/reports/5_eco_drc.rpt
 set router_log $build_dir/reports/5_eco_route_$role.log
 set route_started [clock seconds]
-for {set attempt 0} {1} {incr attempt} {
-    set failed [catch {
-        tee -file $router_log [list detailed_route -output_drc $drc_report -verbose 1]
-    } message]
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [exec cat $router_log]]
-    if {$attempt >= 2 || ![llength $pins]} { error "detailed route failed: $message" }
-    set nets {}
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-    }
-    puts "DRT-1231 on [llength $nets] nets, whose wires are destroyed before another route"
-    foreach net [lsort -unique $nets] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        restore_guides [dict create $net [dict get $aside $net]]
-        set aside [dict remove $aside $net]
-        lappend rerouted $net
-    }
-}
+tee -file $router_log [list detailed_route -output_drc $drc_report -save_guide_updates -verbose 1]
 set route_seconds [expr {[clock seconds] - $route_started}]
-restore_guides $aside
+set wirelength_after [routed_wirelength]
 
 set markers [regexp -all {violation type} [exec cat $drc_report]]
-set changed_nets {}
-dict for {net guides} $aside {
-    if {[$net getWire] eq "NULL" || [wire_encoding $net] ne $encoding_before($net)} {
-        lappend changed_nets [$net getName]
-    }
-}
 
-log_line [format "repaired %s: %d cells added, %d resized, %d moved, %d nets rerouted in %d s (detailed route %d s)" \
-    [join $to_repair ,] [llength $added] [llength $resized] [llength $moved] [llength $rerouted] \
+log_line [format "repaired %s: %d cells added, %d resized, %d moved, %d nets routed again in %d s (detailed route %d s)" \
+    [join $to_repair ,] [llength $added] [llength $resized] [llength $moved] $rerouted \
     [expr {[clock seconds] - $started}] $route_seconds]
-log_line [format "route: %d router markers, %d of %d untouched nets with changed wires%s" \
-    $markers [llength $changed_nets] [dict size $aside] \
-    [expr {[llength $changed_nets] ? " ([join [lrange $changed_nets 0 9] {, }])" : ""}]]
+log_line [format "route: %d router markers, wire length %.0f um before and %.0f um after" \
+    $markers $wirelength_before $wirelength_after]
 
 set failures {}
 if {$markers} { lappend failures "$markers router markers" }
-if {[llength $changed_nets]} { lappend failures "[llength $changed_nets] untouched nets rerouted" }
 if {![design_is_routed]} { lappend failures "nets left unrouted" }
 if {[llength $failures]} { error "ECO route failed: [join $failures {, }]" }
 

@@ -37,7 +37,7 @@ set branch_leaves      5
 set gate_leaves        8
 set balance_tolerance  4.0
 set balance_rounds     16
-set hold_margin        5
+set hold_margin        8
 
 set corners [expr {$step eq "clocks" ? {slow typical fast} : {slow fast}}]
 read_db $build_dir/[dict get {tree 4_place repair 5_1_cts_tree shift 5_cts clocks 5_cts} $step].odb

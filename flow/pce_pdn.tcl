@@ -28,9 +28,13 @@ add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid block -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid block -layer M9 -width 1.6   -spacing 18.4  -pitch 40.0 -offset 10.0
+# R10 dropped 2.11% on VDD against the top's 2.0% share, worst at the
+# lanes, which draw their current through M7 onto their M6 pins. M7 and M8
+# are therefore twice as dense as there (M7 carried 9% of the top's signal
+# demand), and the M9 straps are at the deck's widest, 2 um.
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid block -layer M8 -width 1.6   -spacing 1.6   -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid block -layer M9 -width 2.0   -spacing 18.0  -pitch 40.0 -offset 10.0
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}

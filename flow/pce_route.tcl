@@ -96,8 +96,11 @@ if {$step eq "global"} {
     # Reconvergence pessimism removal stalls repair_timing, so it is off
     # while setup is repaired and the clock paths are left underated. The
     # setup margin stands in for the OCV of the unshared clock paths.
+    # Hold inside the block reads 4 to 6 ps worse in flat timing than on
+    # the lanes' timing views (R10: -4.8 ps at the block, -13.3 ps flat), so
+    # the block keeps that much more hold margin than a partition would.
     set setup_margin 15
-    set hold_margin  2
+    set hold_margin  8
     set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
     repair_design {*}$wire_limit
     sta::set_crpr_enabled 0
