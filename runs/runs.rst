@@ -27,12 +27,13 @@ R09    pce_lane   sign-off         -76.9        -296.0       -48.0  0         0 
 R10    pce        sign-off         -8.7         -16.2        -4.8   0         0     -                  r10
 R10    flat       flat timing      -8.7         -            -13.3  -         -     -                  r10
 R11    pce_lane   slack, ir        -24.1        -155.5       -2.9   0         -     -                  r11
+R12    pce_lane   sign-off         -44.0        -837.7       -4.3   0         0     (50.5%)            r12
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
 for lanes. The block's TNS of R07 is the flow's own final report, the rest
-of its row sign-off's. The layout pictures are ``pce_lane_route.png`` (R09,
-M4 to M7) and ``pce_route.png`` (R10, M4 to M8), drawn from the GDS, and
+of its row sign-off's. The layout pictures are ``pce_lane_route.png`` (R12,
+M4 to M6) and ``pce_route.png`` (R10, M4 to M8), drawn from the GDS, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by
 ``scripts/layout_png.py`` from the placed
 databases.
