@@ -64,9 +64,11 @@ pce_lane-route: pce_lane-cts
 # extraction drops the router's patches from the database that it reads. A
 # session that changes cells routes the lane again in detail on the kept
 # guides. ECO_REPAIR=0 only measures each corner, and its value is part of
-# the stage's stamp. Measuring is the default: on the lane of R12 the slow
+# the stage's stamp. Measuring is the default. On the lane of R12 the slow
 # corner's repair took 25 minutes to bring setup from -44 to -19 ps, with
-# its buffering refused (RSZ-0075), and was stopped before its route.
+# its buffering refused (RSZ-0075), and was stopped before its route. The
+# fast corner's repair, tried on a copy, routed clean in 36 minutes, but
+# hold read -3.9 ps on 51 endpoints after it, against -4.3 ps on 43 before.
 ECO_REPAIR ?= 0
 eco_openroad = ECO_STEP=extract ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl) && \
     ECO_STEP=repair ECO_REPAIR=$(3) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)

@@ -18,7 +18,11 @@ set repairs [expr {$corner eq "SS" ? {design setup hold} : {hold}}]
 # margin stands in for the slow corner, because a spine input with 19 ps of
 # setup slack at SS had 89 ps at FF.
 set setup_margin [dict get {SS 5 TT 45 FF 70} $corner]
-set hold_margin  3
+# Routing the whole level again moves hold by a few ps. The trial on the
+# lane of R12 repaired FF to 3 ps (218 delay cells on 43 missing shift
+# hops) and then read -3.9 ps on 51 other endpoints, so the margin must
+# exceed that spread. 10 ps is not yet tried.
+set hold_margin  10
 
 # Hold misses beyond this count belong to the clock tree or the global
 # route's repair, not to an ECO: tens of endpoints, never hundreds.
@@ -136,14 +140,6 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-proc routed_wirelength {} {
-    set total 0
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { set total [expr {$total + [$wire length]}] }
-    }
-    return [ord::dbu_to_microns $total]
-}
 
 # Routing only the touched nets around the fixed wires of all others did not
 # converge (about 60 markers left after 39 iterations for 28 changed cells),
@@ -155,7 +151,6 @@ proc routed_wirelength {} {
 # placement while every other net keeps its extracted parasitics, and the
 # level is routed again, global and detailed, as in its route stage. Only
 # new and resized cells move.
-set wirelength_before [routed_wirelength]
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -245,15 +240,14 @@ set router_log $build_dir/reports/5_eco_route_$role.log
 set route_started [clock seconds]
 tee -file $router_log [list detailed_route -output_drc $drc_report -save_guide_updates -verbose 1]
 set route_seconds [expr {[clock seconds] - $route_started}]
-set wirelength_after [routed_wirelength]
+set wirelength_after [lindex [regexp -all -inline {Total wire length = ([0-9.]+) um} [exec cat $router_log]] end]
 
 set markers [regexp -all {violation type} [exec cat $drc_report]]
 
 log_line [format "repaired %s: %d cells added, %d resized, %d moved, %d nets routed again in %d s (detailed route %d s)" \
     [join $to_repair ,] [llength $added] [llength $resized] [llength $moved] $rerouted \
     [expr {[clock seconds] - $started}] $route_seconds]
-log_line [format "route: %d router markers, wire length %.0f um before and %.0f um after" \
-    $markers $wirelength_before $wirelength_after]
+log_line [format "route: %d router markers, wire length %s um" $markers $wirelength_after]
 
 set failures {}
 if {$markers} { lappend failures "$markers router markers" }

@@ -106,4 +106,25 @@ die-area goal (17,434 um2) pass; power is 20.17 mW, utilization 50.5%.
 5. ECO stage
 ============
 
-ECO_R12
+The stage ran on the routed lane and measured each corner (the figures of
+section 3, within 0.1 ps of sign-off's). Two repairs were tried:
+
+* **SS, setup** (the stage itself, ``ECO_REPAIR=1``): the repair took
+  25 minutes to bring setup from -44.0 to about -19 ps over 358 endpoints
+  within its margin, resizing only, since its buffering was refused
+  (RSZ-0075, ``makeBufferedNet failed``). It was stopped before its route.
+* **FF, hold**, on a copy of the routed lane
+  (``BUILD_DIR=/var/cache/bajada-build/pce_lane_eco``, ``ECO_CORNER=FF``):
+  218 delay cells for the 43 missing endpoints and those within 3 ps, no
+  cell moved, every wire and guide removed and the lane routed again,
+  global and detailed, in 36 minutes with 0 router markers. Its own
+  extraction then read hold -3.9 ps at FF on 51 endpoints (setup +76.4 ps
+  at FF), against -4.3 ps on 43 before: the new route moved hold by a few
+  ps on endpoints that the repair had not touched. The stage now works as
+  a scripted stage, but its hold margin must exceed that spread. It is
+  raised to 10 ps, which is not yet tried, and ``ECO_REPAIR`` stays 0, so
+  the signed-off lane of R12 has no ECO.
+
+Routing only the touched nets, with every other wire kept, is what the
+block owner's procedure asks for; it left about 60 markers after 39
+iterations (R11) and stays unsolved.
