@@ -14,9 +14,11 @@ parasitics and its constraints for each mode. Function, packet formats and
 ordering rules are given in Bajada-PCE specification and Bajada-PCE
 interface and behaviour, and are not repeated here.
 
-The design is not signed off. Lane figures come from run R06, whose views
-are the current hand-off of the lane. Block figures come from run R07, which
-was assembled from the smaller lane of run R05 (section 4). Every figure on
+The design is not signed off. The pin groups, outlines and clock figures of
+sections 2 and 3 come from runs R06 (lane) and R07 (block, assembled from
+the smaller lane of run R05); the abstract of the lane is the same in R06,
+R09, R11 and R12, byte for byte. The drop table and the known limitations
+(section 4) give the last runs: the lane of R12 and the block of R10. Every figure on
 a path through a staging SRAM rests on the typical-only view of the SRAM and
 is an estimate.
 
@@ -404,15 +406,17 @@ points). The bumps must feed the straps at least as densely.
 
 The static drop of the two levels adds, so the limit of 2.5% per
 rail is shared out between them. The shares and the measured drops are
-given in the following table, at 0.63 V. Each staging SRAM is counted as
+given in the following table, at 0.7 V. Each staging SRAM is counted as
 4 mW, which is an estimate, and so is every drop figure. The top-level figures
-of R07 count no current of the lanes (section 4).
+of R10 count each lane at the 19.95 mW of its own run; the top grid has
+been made denser since (M7 and M8 at twice the density, 2 um M9 straps),
+which no signed-off block holds yet.
 
 ====== ============ ======================= ======================= =====
 Level  Share        ``VDD``                 ``VSS``                 Run
 ====== ============ ======================= ======================= =====
-lane   0.5%         0.40% (2.78 mV)         **0.56%** (3.92 mV)     R06
-top    2.0%         1.37% (9.58 mV)         0.88% (6.13 mV)         R07
+lane   0.5%         0.30% (2.13 mV)         0.33% (2.29 mV)         R12
+top    2.0%         **2.11%** (14.74 mV)    1.59% (11.15 mV)        R10
 ====== ============ ======================= ======================= =====
 
 4. Known limitations
@@ -427,33 +431,22 @@ Item              Limitation                                    Effect          
 SRAM view         the staging SRAM has a typical view only,     every figure on an SRAM path or clock pin is  all
                   used at every corner and derated by 10% in    an estimate, and so are power and IR drop
                   place of 5%
-lane hold         -11.3, -19.9 and -28.0 ps at SS, TT and FF on the lane is not hold clean, and its spine     R06
-                  240, 308 and 709 spine-facing input registers hold budget (section 2.4) rests on a clock
-                                                                tree change still to come
-lane setup        -1.9 ps at SS on 5 ``miss_line`` registers    none at the ports, because the paths lie      R06
-                                                                inside the lane
-lane slew         6 data pins over 320 ps at SS, worst 339.5 ps delays on those pins are taken beyond the     R06
-                                                                kit's slew limit
-lane drop         0.56% on ``VSS`` against the lane's 0.5%      the lane takes 0.06% of the top's share       R06
-                  share
-lane in block     the block holds the lane of R05, not of R06   the block must be rebuilt on the lane of R06, R07
-                                                                which grows the outline to about 223.2 ×
-                                                                384.6 um (estimate)
-block scan setup  -52.3 ps at SS on ``scan_out`` and -38.4 ps   none at the chip, because the scan paths are  R07
-                  on ``scan_in`` ports in functional mode       now false in functional mode (section 3.6),
-                                                                as they were not in R07
-block hold        -4.7 ps at FF on 24 lane-to-spine memory-read the spine's miss arbiter can capture a lane's  R07
-                  inputs                                        next memory-read value at FF
-flat timing       setup -65.7 ps at SS on 281 scan endpoints,   flat setup and hold across both levels are    R07
-                  hold -7.7 and -14.9 ps at SS and FF on 6 and  not closed
-                  1,492 endpoints
-hold buffers      8.31% of the block's standard-cell area with  over the specification's 8% until the lane of R07
-                  the lanes of R05                              R06, at 7.24%, is assembled
-block drop        the lanes draw no current in the block's drop the top's drops are too low, because the four R07
-                  analysis, because their views carry no power  lanes draw about 80 mW at TT (R06) beside the
-                                                                spine's 10.8 mW
-GDS merge         the block's GDS merge draws the lane's        every standard cell of the lanes is drawn     R07
-                  standard cells twice                          twice, over the kit's own
+lane setup        -44.0 ps at SS on 145 endpoints: the staging    none at the ports, because the paths lie      R12
+                  SRAMs' write data and ``miss_line``           inside the lane
+lane hold         -4.3 ps at FF on 43 shift hops between        shift mode at FF is not hold clean inside the R12
+                  tracker entries behind different clock gates  lane; functional mode misses the same hops
+                                                                only because their scan data pins are timed
+lane in block     the block of R10 holds the lane of R06        the block must be signed off on the lane of   R10
+                                                                R12, whose abstract is the same
+block setup       -8.7 ps at SS on 5 endpoints inside the spine none at the ports                             R10
+block hold        -4.8 ps at FF on 43 endpoints (spine scan     the spine's miss arbiter can capture a lane's R10
+                  data pins and lane-to-spine memory-read       next memory-read value at FF
+                  inputs)
+block slew        36 scan-enable pins over 320 ps at SS, worst  shift mode's enable is slower than the kit's  R10
+                  789.6 ps                                      limit; the flow's fix is not in R10
+flat timing       setup -8.7 ps at SS, hold -13.0 and -13.3 ps  flat setup and hold across both levels are    R10
+                  at SS and FF                                  not closed
+block drop        2.11% on ``VDD`` against the top's 2.0%       the block takes 0.11% more than its share     R10
 budget reference  port budgets count from a reference register  each lane input pays about 23 ps of OCV at FF R06
                   that shares little of the capturing           (estimate) that the budgets do not show
                   register's clock path

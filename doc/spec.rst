@@ -753,14 +753,16 @@ block      up to M7         M7, M8 and M9 straps, fed at points on the M9 straps
 
 The feed points stand in for the chip's bump array. Static drops of the two
 levels add, so the limit of 2.5% per rail is shared out as given in the
-following table (at 0.63 V). Each staging SRAM is taken as 4 mW, which is an
-estimate, and so is every drop figure that rests on it.
+following table, in millivolts at the 0.7 V against which sign-off
+states each drop as a share (R12: 2.13 mV read as 0.304%). Each staging
+SRAM is taken as 4 mW, which is an estimate, and so is every drop figure
+that rests on it.
 
 ========== ========== ===========
-Level      Limit      At 0.63 V
+Level      Limit      At 0.7 V
 ========== ========== ===========
-lane       0.5%       3.2 mV
-block      2.0%       12.6 mV
+lane       0.5%       3.5 mV
+block      2.0%       14.0 mV
 ========== ========== ===========
 
 8. Timing budgets

@@ -11,71 +11,90 @@ in each lane.
 
 ![Routed block of R10 with its four lanes of R06, M4 to M8](runs/pce_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and views,
-and every check of `signoff run` has been run on each (the block's in two
-runs, R10), with SIGNOFF FAIL at both. The lane
-(R09) misses setup by 77 ps on one staging SRAM's write data, hold by up to
-11 ps in functional mode and 48 ps in shift mode, and slew on 8 pins. The
-next lane (R11), signed off in part, misses setup by 24 ps, hold by 2.9 ps
-and slew on one pin, with hold buffers over their share. The
-block (R10), built on the lane of R06, misses setup by 8.7 ps, hold by
-4.8 ps, slew on 36 scan-enable pins and its share of the VDD drop, and flat
-timing across both levels misses hold by 13 ps. DRC, LVS, routing, clocks,
-equivalence, the gate-level bench and the lane's IR drop pass.
+The design is **not signed off**. Both levels are routed to GDS and views
+and every check of `signoff run` has been run on each, with SIGNOFF FAIL at
+both. The lane's last whole run (R12) passes DRC, LVS, equivalence, the
+benches, coverage, mutants, IR drop, clocks, slew and its die-area goal,
+and misses setup by 44 ps (145 endpoints, the staging SRAMs' write data
+and the miss selection) and hold by 4.3 ps at FF (43 shift hops). Its hold
+buffers fell from 8.39% to 4.22% of the standard-cell area. The block's
+last whole sign-off (R10, on the lane of R06) misses setup by 8.7 ps, hold
+by 4.8 ps, slew on 36 scan-enable pins and its share of the VDD drop, and
+flat timing across both levels misses hold by 13 ps. The block has not yet
+been signed off on the lane of R12 (see Status).
 
 ## Targets and results
 
 The targets of the specification are given against the measured results in
-the following table. Lane figures come from the whole sign-off run of R09
-(commit 7e1449c) and block figures from the runs of R10 (commit 9e35bd2, on
-the lane of R06) unless the row names another run. Figures that rest on the
-SRAM's typical-only view are estimates.
+the following table. Lane figures come from the whole sign-off run of R12
+(commits 5b68156 and 6dc2569) and block figures from the runs of R10
+(commit 9e35bd2, on the lane of R06) unless the row names another run.
+Figures that rest on the SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, all-hit pages | at least 500 lines per 1,000 cycles | 500 | bench `test=workload`, R03 |
 | Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R03 |
 | Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R03 |
-| Lane size | about 26,000 cells (planned 25,628) | 25,626 synthesized | R09 |
+| Lane size | about 26,000 cells (planned 25,628) | 25,626 synthesized, 34,356 placed and routed | R12 |
 | Spine size | about 16,000 cells (planned 21,700) | 21,657 synthesized | R07 |
-| Setup, lane, SS, 5% OCV, extracted | 0 ps | **-76.9 ps** (33 endpoints); R11: **-24.1 ps** (23) | R09, R11 |
-| Hold, lane, func, SS / TT / FF | 0 ps | **-11.0 / -3.0 / -8.5 ps**; R11: met / **-0.9 / -2.9 ps** | R09, R11 |
-| Hold, lane, shift, SS / FF | 0 ps | **-48.0 / -34.6 ps**; R11: met / **-2.9 ps** | R09, R11 |
+| Setup, lane, SS, 5% OCV, extracted | 0 ps | **-44.0 ps** (145 endpoints) | R12 |
+| Hold, lane, func, SS / TT / FF | 0 ps | met / met / **-4.3 ps** (43 endpoints) | R12 |
+| Hold, lane, shift, SS / FF | 0 ps | met / **-4.3 ps** (43 endpoints) | R12 |
 | Setup and hold, block (lanes by their views) | 0 ps | **setup -8.7 ps** at SS, **hold -4.8 ps** at FF | R10 |
 | Flat timing across both levels | 0 ps | setup **-8.7 ps** at SS, hold **-13.0 / -13.3 ps** at SS / FF | R10 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 235.1 ps (own clock report); block 496.4 ps, port to the latest pin (flat) | R09, R07 |
-| Skew | 80 ps in a partition, 100 ps across | lane 54.0 ps; spine 31.2 ps (placement parasitics); flat: 56.6 ps in each lane, 83.5 ps across | R09, R10, R07 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 50.0 ps | R09 |
-| Hold buffers | under 8% of standard-cell area | lane 6.72% (R11: **8.39%**); block 7.09% at the tree, with the lane's hold buffers of R06 taken by name | R09, R11, R10 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R09, R10 |
-| Lane utilization | 52% | 51.3% routed | R09 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 237.2 ps (own clock report); block 496.4 ps, port to the latest pin (flat) | R12, R07 |
+| Skew | 80 ps in a partition, 100 ps across | lane 52.9 ps; spine 31.2 ps (placement parasitics); flat: 56.6 ps in each lane, 83.5 ps across | R12, R10, R07 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 46.9 ps | R12 |
+| Hold buffers | under 8% of standard-cell area | lane 4.22%; block 7.09% at the tree, with the lane's hold buffers of R06 taken by name | R12, R10 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R12, R10 |
+| Lane utilization | 52% | 50.5% routed | R12 |
 | Top channels | at most 12 um | 4.00 to 4.09 um | R07 |
-| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.30% VDD, 0.33% VSS (R11: 0.31%, 0.33%); block **2.11%** on VDD | R09, R11, R10 |
+| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.30% VDD, 0.33% VSS; block **2.11%** on VDD | R12, R10 |
 | Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); all 80 chains of the routed block shift through its ports | R02, R07 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
-| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,434 um2; block 223.18 x 384.75 um, 85,869 um2 bounding box | R09, R10 |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,434 um2; block 223.18 x 384.75 um, 85,869 um2 bounding box | R12, R10 |
 
 ## Status
 
-Every miss stands in `signoff/pending` with its figure and its run. The
-lane's hold misses of R06 came from the way the budgets are timed, not from
-a late tree: at FF its spine-facing input registers arrive within -8.7 and
-+5.6 ps of the mean (R09), but the budget's reference register shares only
-the clock port with them, so the hold check carries about 14 ps of OCV. The
-lane now counts 20 ps of the spine's launch as its minimum input delay,
-which the block's hold repair and flat timing hold the spine to.
+Every miss stands in `signoff/pending` with its figure and its run.
 
-The lane of R11 cuts the scan ports' functional false paths to setup so
-that the flow repairs their hold, keeps the spine's launch in shift mode
-and repairs hold and slew with more margin. Its partial sign-off (slack,
-electrical and IR only) gave setup -24.1 ps and hold -2.9 ps at FF, but its
-hold buffers rose to 8.39%. The last setup and hold misses are for the ECO
-stage, whose detailed
-route no longer starts over (570 markers after its first pass, against
-625,601) but does not yet converge, so it measures by default. The block
-must be rebuilt on the final lane, and its VDD drop, which now counts each
-lane's 20 mW, needs a denser top grid.
+**Lane (R12).** Three in four of the hold buffers of R11 sat on shift
+hops, because chains stitched by location changed clock net at 3,811 of
+6,886 hops and the global route gave every hop 16 ps of hold margin. The
+chains now keep the flops of one clock net together (737 hops change), and
+scan data pins keep the tree's 8 ps margin while data pins get 16 ps: hold
+buffers fell from 8,197 to 3,952 (8.39% to 4.22%) and slew is met. Setup
+misses by 44 ps on the staging SRAMs' write data, behind chains of weak
+buffers with fan-outs of 25 to 66 on two select registers, and on the miss
+selection; hold misses by 4.3 ps at FF on 43 shift hops between tracker
+entries behind different clock gates, whose divergent clock paths carry OCV
+that the global route's repair does not derate. Setup has now been missed
+by three runs with different fixes (R09 -76.9, R11 -24.1, R12 -44.0 ps);
+the next fix is a fan-out limit in the flow's placement repair and a copy
+of each select register for each SRAM (runs/r12_lane_scan_grouping.rst).
+
+**ECO stage.** It now removes every wire and guide and routes the level
+again, global and detailed, since an incremental route failed (RSZ-0074,
+and a crash in the router's callback). On a copy of the lane of R12, a
+fast-corner hold repair (218 delay cells) routed clean in 36 minutes, but
+the new route moved hold by a few ps elsewhere (-3.9 ps on 51 endpoints
+after it), so the stage measures by default and its hold margin is raised
+to 10 ps, untried.
+
+**Block.** The block was rebuilt by make on the lane of R12 (commit
+005d52d) with a denser top grid (M7 and M8 at twice the density, 2 um M9
+straps, for R10's 2.11% VDD drop), a shift-mode SDC that holds scan_en at
+the flops, 8 ps of hold margin for flat timing, and its spine chains
+regrouped by clock net within windows of 24 flops. Its global route had no
+overflow, setup -1.2 ps at SS and hold +0.9 ps at FF, but its detailed
+route had not converged when the session ended its runs (about 500 to
+3,000 markers from the 9th to the 12th iteration, against R10's clean
+route), so it has no sign-off. A first grouping over whole half-bands put
+hops of 300 um into the spine's chains and overflowed its global route by
+882; the windows cured that. The figures of the block are therefore still
+those of R10.
 
 ## Known weaknesses
 
@@ -86,14 +105,23 @@ lane's 20 mW, needs a denser top grid.
   optimistic and lane outputs about 45 ps, against the routed block (R07),
   because ideal clocks carry neither the model's minimum clock path nor the
   clock OCV.
-- The block's shift-mode SDC holds `scan_en` at the port, where the timer
-  stops the clock at every clock gate, so shift timing at the block sees
-  only the free flops. The lane's holds it at the flops (from R09). The
-  block's functional false paths on the scan ports are still full, and its
-  flow repairs their hold in a session of its own.
+- The block of R10 was signed off with a shift-mode SDC that held
+  `scan_en` at the port, where the timer stops the clock at every clock
+  gate, so its shift timing saw only the spine's free flops. The SDC now
+  holds the flops' SE pins, as the lane's does, but no signed-off block
+  has it yet. The block's functional false paths on the scan ports are
+  still full, and its flow repairs their hold in a session of its own.
 - The block of R10 was built before the fix in `flow/pce_cts.tcl` that
   keeps the scan enable out of the shift-mode hold repair, which put delay
   cells on the enable tree (36 pins over the slew limit).
+- The global route's hold repair runs with the clock derates at 1.0 and
+  reconvergence pessimism removal off (it stalls the repair), so margins
+  stand in for the clock paths' OCV. A shift hop between two clock gates'
+  branches needs more than the 8 ps that scan data pins get (R12).
+- The ECO stage routes the whole level again, which moves hold by a few ps
+  on untouched endpoints; routing only the touched nets does not converge.
+- Placement's design repair builds high-fan-out select nets as chains of
+  weak buffers, since neither Liberty nor the SDC limits fan-out (R12).
 - The staging SRAM has a typical view only, so every figure on its paths is
   an estimate.
 - The bench checks the generation bit of a memory read only where it knows
