@@ -38,8 +38,14 @@ if {[llength $srams]} {
 # passes no clock through a clock gate whose SE is a constant 1, which left
 # the spine's gated registers unclocked. The gates' SE pins and the lanes'
 # scan_en pins stay on scan_en, which opens the gates in this mode.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# The synthesized netlist, which the early check reads, has no scan flops
+# yet, and there the port is held as before.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
