@@ -128,3 +128,33 @@ section 3, within 0.1 ps of sign-off's). Two repairs were tried:
 Routing only the touched nets, with every other wire kept, is what the
 block owner's procedure asks for; it left about 60 markers after 39
 iterations (R11) and stays unsolved.
+
+6. Trial for the next run
+=========================
+
+Both fixes of section 4 were tried on a scratch copy of the lane from its
+stitched placement (``/var/cache/bajada-build/r13``, not committed): a
+fan-out limit of 20 in the sessions of legalization and placement repair,
+and the first hold margin only for scan data pins whose launching flop
+hangs below the same clock gate (4,610 pins; the others, and the data
+pins, got 16 ps).
+
+* The fan-out limit added 777 buffers on 213 nets at legalization, and the
+  placement's setup repair then started from -428 ps (R12: -163 ps). After
+  the tree, setup was -6.2 ps at SS (R12: +1.0 ps).
+* The global route's hold repair found 1,198 endpoints within the second
+  margin and added 597 delay cells (R12: 679 and 594).
+* The global route after the repairs stopped on congestion (GRT-0232), so
+  the trial gave no routed figures. The limit of 20 is too tight for this
+  placement as it stands; a copy of each select register, in the RTL, is
+  the fix that the next run should weigh first.
+
+7. Block on this lane
+=====================
+
+The block was rebuilt by make on this lane (flow of commit 6dc2569).
+Its global route had no overflow, with setup -1.2 ps at SS and hold
++0.9 ps at FF, but its detailed route did not converge: 14,910 markers
+after the first iteration, 498 after the 24th and 3,756 after the 25th,
+mostly shorts and end-of-line spacing on M2 to M5. The run was stopped
+there, without a sign-off.

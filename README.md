@@ -83,18 +83,21 @@ the new route moved hold by a few ps elsewhere (-3.9 ps on 51 endpoints
 after it), so the stage measures by default and its hold margin is raised
 to 10 ps, untried.
 
-**Block.** The block was rebuilt by make on the lane of R12 (commit
-005d52d) with a denser top grid (M7 and M8 at twice the density, 2 um M9
-straps, for R10's 2.11% VDD drop), a shift-mode SDC that holds scan_en at
-the flops, 8 ps of hold margin for flat timing, and its spine chains
-regrouped by clock net within windows of 24 flops. Its global route had no
-overflow, setup -1.2 ps at SS and hold +0.9 ps at FF, but its detailed
-route had not converged when the session ended its runs (about 500 to
-3,000 markers from the 9th to the 12th iteration, against R10's clean
-route), so it has no sign-off. A first grouping over whole half-bands put
-hops of 300 um into the spine's chains and overflowed its global route by
-882; the windows cured that. The figures of the block are therefore still
-those of R10.
+**Block.** The block was rebuilt by make on the lane of R12 (flow of
+commit 6dc2569) with a denser top grid (M7 and M8 at twice the density,
+2 um M9 straps, for R10's 2.11% VDD drop), a shift-mode SDC that holds
+scan_en at the flops, 8 ps of hold margin for flat timing, and its spine
+chains regrouped by clock net within windows of 24 flops. A first grouping
+over whole half-bands put hops of 300 um into the spine's chains and
+overflowed its global route by 882; the windows cured that. Its global
+route then had no overflow, setup -1.2 ps at SS and hold +0.9 ps at FF,
+but its detailed route did not converge: its markers went from 14,910 to
+498 by the 24th iteration and back to 3,756 at the 25th, mostly shorts and
+end-of-line spacing on M2 to M5, where R10 routed clean. The run was
+stopped there, so the block has no sign-off on the lane of R12 and its
+figures are still those of R10. The spine took 5,440 hold buffers at the
+tree (margin 8 ps), which crowd its column; that, and the M7 tracks that
+the denser grid takes, are the first suspects.
 
 ## Known weaknesses
 
