@@ -28,6 +28,7 @@ R10    pce        sign-off         -8.7         -16.2        -4.8   0         0 
 R10    flat       flat timing      -8.7         -            -13.3  -         -     -                  r10
 R11    pce_lane   slack, ir        -24.1        -155.5       -2.9   0         -     -                  r11
 R12    pce_lane   sign-off         -44.0        -837.7       -4.3   0         0     (50.5%)            r12
+R12    pce        detailed route   -1.2 (GR)    -            +0.9   0         3,756 -                  r12
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
