@@ -125,8 +125,8 @@ section 3, within 0.1 ps of sign-off's). Two repairs were tried:
   raised to 10 ps, which is not yet tried, and ``ECO_REPAIR`` stays 0, so
   the signed-off lane of R12 has no ECO.
 
-Routing only the touched nets, with every other wire kept, is what the
-block owner's procedure asks for; it left about 60 markers after 39
+Routing only the touched nets, with every other wire kept, is the
+intended way of an ECO; it left about 60 markers after 39
 iterations (R11) and stays unsolved.
 
 6. Trial for the next run
