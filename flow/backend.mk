@@ -68,7 +68,10 @@ pce_lane-route: pce_lane-cts
 # corner's repair took 25 minutes to bring setup from -44 to -19 ps, with
 # its buffering refused (RSZ-0075), and was stopped before its route. The
 # fast corner's repair, tried on a copy, routed clean in 36 minutes, but
-# hold read -3.9 ps on 51 endpoints after it, against -4.3 ps on 43 before.
+# hold read -3.9 ps on 51 endpoints after it, against -4.3 ps on 43 before;
+# with a 10 ps margin it read +1.9 ps (736 delay cells, routed clean in
+# 28 minutes), with 5 pins over the slew limit at FF. The slow corner's
+# setup repair is what keeps the default at measuring.
 ECO_REPAIR ?= 0
 eco_openroad = ECO_STEP=extract ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl) && \
     ECO_STEP=repair ECO_REPAIR=$(3) ECO_CORNER=$(1) ECO_FROM=$(2) $(call backend_openroad,flow/eco.tcl)

@@ -21,7 +21,8 @@ set setup_margin [dict get {SS 5 TT 45 FF 70} $corner]
 # Routing the whole level again moves hold by a few ps. The trial on the
 # lane of R12 repaired FF to 3 ps (218 delay cells on 43 missing shift
 # hops) and then read -3.9 ps on 51 other endpoints, so the margin must
-# exceed that spread. 10 ps is not yet tried.
+# exceed that spread. With 10 ps (736 delay cells) the same trial read
+# +1.9 ps at FF after its route, with 5 pins over the slew limit.
 set hold_margin  10
 
 # Hold misses beyond this count belong to the clock tree or the global

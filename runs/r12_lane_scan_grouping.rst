@@ -121,9 +121,16 @@ section 3, within 0.1 ps of sign-off's). Two repairs were tried:
   extraction then read hold -3.9 ps at FF on 51 endpoints (setup +76.4 ps
   at FF), against -4.3 ps on 43 before: the new route moved hold by a few
   ps on endpoints that the repair had not touched. The stage now works as
-  a scripted stage, but its hold margin must exceed that spread. It is
-  raised to 10 ps, which is not yet tried, and ``ECO_REPAIR`` stays 0, so
-  the signed-off lane of R12 has no ECO.
+  a scripted stage, but its hold margin must exceed that spread.
+* **FF, hold, 10 ps margin**, on the same copy from the same routed lane:
+  736 delay cells, routed clean in 28 minutes on 12 threads (0 markers,
+  317,888 um). Its own extraction then read hold +1.9 ps at FF with no
+  endpoint missing, setup +74.0 ps at FF, and 5 pins over the slew limit
+  at FF. The hold buffers would rise to about 4,690 (about 5%). The margin
+  of the stage is now 10 ps. ``ECO_REPAIR`` stays 0, because the slow
+  corner's setup repair does not converge in useful time, so the
+  signed-off lane of R12 has no ECO; SS, TT, sign-off and the slew of
+  this trial were not run.
 
 Routing only the touched nets, with every other wire kept, is the
 intended way of an ECO; it left about 60 markers after 39

@@ -80,8 +80,12 @@ again, global and detailed, since an incremental route failed (RSZ-0074,
 and a crash in the router's callback). On a copy of the lane of R12, a
 fast-corner hold repair (218 delay cells) routed clean in 36 minutes, but
 the new route moved hold by a few ps elsewhere (-3.9 ps on 51 endpoints
-after it), so the stage measures by default and its hold margin is raised
-to 10 ps, untried.
+after it). With its margin raised to 10 ps (736 delay cells) the trial
+read +1.9 ps at FF after a clean route of 28 minutes, with 5 pins over the
+slew limit at FF; its other corners were not measured. The stage still
+measures by default, because the slow corner's setup repair does not
+converge in useful time (-44 to about -19 ps in 25 minutes, buffering
+refused, RSZ-0075).
 
 **Block.** The block was rebuilt by make on the lane of R12 (flow of
 commit 6dc2569) with a denser top grid (M7 and M8 at twice the density,
