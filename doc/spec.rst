@@ -421,10 +421,19 @@ delay that leaf's flops by about 37 ps.
 
 In the lane every flop hangs two stages below a trunk that the tree builder
 makes from the clock pin: a branch (a clock gate, or a buffer for the
-ungated flops) and a leaf buffer that drives at most 16 flops. Branches and
-leaves are sized in rounds against the slow-corner arrivals and are never
-smaller than ``BUFx4f``, which holds the clock-pin slew under 60 ps at TT. A
-leaf that is still early at that size gets a small buffer in front of it.
+ungated flops) and a leaf buffer that drives at most 16 flops. No trunk net
+drives more than four loads, so that each trunk wire is short and the trunk
+scales between corners as its cells do. The trunk's last buffers, the
+branches and the leaves are sized in turn against the median arrival of
+their kind at the slow corner. Leaves are never smaller than ``BUFx4f``,
+which holds the clock-pin slew under 60 ps at TT, and a leaf or branch that
+is still early at the foot of its sizes gets a small buffer in front of its
+clock input.
+
+The spine-facing input registers have leaves and branches of their own and
+are set 15 ps ahead of the median at SS and at FF, whichever is later. Their
+hold budget is the spine's earliest launch of 20 ps after the mean, while
+their setup from the spine has about 150 ps to spare.
 
 At the block a trunk of the project's own runs from the clock port up the
 spine and branches over equal lengths to the four lane clock pins. The

@@ -177,13 +177,32 @@ if {$step eq "tree"} {
         set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / double([llength $points]))}]
         $gate setLocation $x $y
     }
+    # The input registers get leaves and branches of their own, so that they
+    # can be set ahead of the mean (see port_lead below).
+    set port_registers [dict create]
+    foreach path [boundary_paths] {
+        lassign $path name side cells
+        if {[[$block findBTerm $name] getIoType] ne "INPUT"} continue
+        foreach inst $cells {
+            if {[boundary_register $inst]} { dict set port_registers [$inst getName] $side }
+        }
+    }
+    set port_flops {}
     set free_flops {}
     foreach point [clock_loads $clock_net] {
-        if {![string match ICG* [[[[lindex $point 0] getInst] getMaster] getName]]} { lappend free_flops $point }
+        set inst [[lindex $point 0] getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        if {[dict exists $port_registers [$inst getName]]} {
+            lappend port_flops $point
+        } else {
+            lappend free_flops $point
+        }
     }
+    set port_leaves [add_buffers $clock_net $port_flops $leaf_flops $leaf_master clkleaf]
+    add_buffers $clock_net $port_leaves $branch_leaves $branch_master clkbranch
     set free_leaves [add_buffers $clock_net $free_flops $leaf_flops $leaf_master clkleaf]
     add_buffers $clock_net $free_leaves $branch_leaves $branch_master clkbranch
-    puts "clock gates [llength $clock_gates], free flops [llength $free_flops], leaf and branch buffers $clock_buffer_count"
+    puts "clock gates [llength $clock_gates], ungated input registers [llength $port_flops], other free flops [llength $free_flops], leaf and branch buffers $clock_buffer_count"
     detailed_placement
 
     # ------------------------------------------------------------------------
@@ -192,22 +211,102 @@ if {$step eq "tree"} {
 
     # Only the net from the port is built, so the tree builder keeps the
     # branches and leaves above.
+    # With the stock clusters of up to 20 sinks, one trunk buffer of R15 drove
+    # 14 branches over 52 um (83 fF, 104 ps slew at SS), and its far branch
+    # lost 29 ps in the wire at every corner. Small clusters keep each trunk
+    # net short, so that the trunk scales between corners as its cells do.
     clock_tree_synthesis \
         -clk_nets clk \
         -root_buf BUFx16f_ASAP7_75t_L \
         -buf_list BUFx12f_ASAP7_75t_L \
         -sink_clustering_enable \
+        -sink_clustering_size 6 \
+        -sink_clustering_max_diameter 20 \
         -dont_use_dummy_load \
         -repair_clock_nets
 
-    foreach gate $deep_gates {
-        set trunk_net [[$gate findITerm CLK] getNet]
-        foreach iterm [$trunk_net getITerms] {
-            if {[$iterm isOutputSignal]} { set trunk_buffer [$iterm getInst] }
+    # A deep gate of input registers, the quadrant's capture registers, goes
+    # up two levels. At one level its registers sat on the median in R16,
+    # and 1,338 delay cells on the quadrant inputs overflowed the global
+    # route at the west edge. From two levels up its leaves can be padded
+    # back to port_lead ahead of the median.
+    proc flops_below {net} {
+        set names {}
+        foreach point [clock_loads $net] {
+            set inst [[lindex $point 0] getInst]
+            set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+            if {[$inst findITerm $pin] eq "NULL"} {
+                lappend names [$inst getName]
+            } else {
+                lappend names {*}[flops_below [[$inst findITerm $pin] getNet]]
+            }
         }
-        [$gate findITerm CLK] connect [[$trunk_buffer findITerm A] getNet]
-        puts "[$gate getName] moved up to [[[$gate findITerm CLK] getNet] getName]"
+        return $names
     }
+    foreach gate $deep_gates {
+        set flops [flops_below [[$gate findITerm GCLK] getNet]]
+        set inputs 0
+        foreach name $flops { incr inputs [dict exists $port_registers $name] }
+        set levels [expr {$inputs * 2 >= [llength $flops] ? 2 : 1}]
+        for {set move 0} {$move < $levels} {incr move} {
+            foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set trunk_buffer [$iterm getInst] }
+            }
+            [$gate findITerm CLK] connect [[$trunk_buffer findITerm A] getNet]
+        }
+        puts "[$gate getName] moved up $levels to [[[$gate findITerm CLK] getNet] getName]"
+    }
+
+    # ------------------------------------------------------------------------
+    # Trunk taps split
+    # ------------------------------------------------------------------------
+
+    # The tree builder's last level took up to 15 branches on one buffer in
+    # the tracker, where the entries' large line gates sit close together
+    # (116 ps slew at SS against 20 to 30 ps elsewhere). Each trunk net with
+    # more than trunk_sinks loads is split across its longer side into
+    # buffers driven from the same input, so that every branch stays at the
+    # same depth. Deeper nets go first, since a split adds a load above.
+    set trunk_sinks  4
+    set trunk_master BUFx12f_ASAP7_75t_L
+    proc trunk_depth {inst} {
+        set depth 0
+        while 1 {
+            set driver {}
+            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq ""} { return $depth }
+            set inst $driver
+            incr depth
+        }
+    }
+    set trunk {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]]} { lappend trunk [list [trunk_depth $inst] $inst] }
+    }
+    # The root stays whole, because a second root would load the clock port.
+    foreach entry [lsort -integer -decreasing -index 0 $trunk] {
+        lassign $entry depth tap
+        if {$depth == 0} continue
+        set groups [split_groups [clock_loads [[$tap findITerm Y] getNet]] $trunk_sinks]
+        if {[llength $groups] < 2} continue
+        foreach group [lrange $groups 1 end] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
+            set name clkbuf_split_[incr ::clock_buffer_count]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_master] $name]
+            set net [odb::dbNet_create $block ${name}_clk]
+            $net setSigType CLOCK
+            foreach point $group { [lindex $point 0] connect $net }
+            [$buffer findITerm Y] connect $net
+            [$buffer findITerm A] connect [[$tap findITerm A] getNet]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        }
+        puts "[$tap getName] split into [llength $groups] buffers"
+    }
+    detailed_placement
 
     # Port budgets count from the mean register arrival, which exists only now.
     set ::clock_tree_built 1
@@ -218,12 +317,31 @@ if {$step eq "tree"} {
     # Stage sizing
     # ------------------------------------------------------------------------
 
-    proc slow_arrival {pin_name} {
+    proc corner_arrival {pin_name corner} {
         sta::find_timing_cmd 0
         set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
         set found [::clock_arrival::at_vertex $vertex rise 1]
-        if {![dict exists $found clk slow]} { error "clk reaches $pin_name with no rising arrival at SS" }
-        return [dict get $found clk slow]
+        if {![dict exists $found clk $corner]} { error "clk reaches $pin_name with no rising arrival at $corner" }
+        return [dict get $found clk $corner]
+    }
+
+    proc slow_arrival {pin_name} {
+        return [corner_arrival $pin_name slow]
+    }
+
+    # Mean arrival over pins at SS and at FF, then the earliest and the
+    # latest at SS
+    proc mean_arrivals {pin_names} {
+        set slow {}
+        set fast {}
+        foreach pin_name $pin_names {
+            sta::find_timing_cmd 0
+            set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise 1]
+            if {![dict exists $found clk fast]} { error "clk reaches $pin_name with no rising arrival" }
+            lappend slow [dict get $found clk slow]
+            lappend fast [dict get $found clk fast]
+        }
+        return [list [mean $slow] [mean $fast] [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow]]
     }
 
     # Moves inst along ladder by about one step for each size_step of lateness,
@@ -243,10 +361,17 @@ if {$step eq "tree"} {
     set gate_ladder   {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
     set buffer_ladder {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set branch_ladder $buffer_ladder
+    set tap_ladder    {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     set pad_master    BUFx2_ASAP7_75t_L
     set pad_threshold 10e-12
-    set branch_delay  55e-12
     set size_step     12e-12
+
+    # The input registers are set ahead of the mean, because their hold
+    # budget is only the earliest launch outside against the mean (20 ps
+    # from the spine, none from the quadrant), while their setup has 150 ps
+    # or more to spare. In R15 the spine-facing ones spread from 25 ps
+    # before to 17 ps after the mean at SS.
+    set port_lead     15e-12
 
     set branches $clock_gates
     foreach inst [$block getInsts] {
@@ -257,72 +382,170 @@ if {$step eq "tree"} {
         if {[string match clkleaf_* [$inst getName]]} { lappend leaves $inst }
     }
 
-    # Branches to a common delay, up to the latest input they reach. Every
-    # branch is timed before any is resized, because each change retimes the
-    # whole tree.
-    for {set round 0} {$round < 4} {incr round} {
-        estimate_parasitics -placement
-        set changes {}
-        foreach branch $branches {
-            set gate [string match ICG* [[$branch getMaster] getName]]
-            set input  [$branch getName]/[expr {$gate ? "CLK" : "A"}]
-            set output [[$branch findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
-            set reached [lmap point [clock_loads $output] {
-                slow_arrival [[[lindex $point 0] getInst] getName]/[[[lindex $point 0] getMTerm] getName]
-            }]
-            lappend changes [list $branch [expr {$gate ? $gate_ladder : $branch_ladder}] \
-                [expr {[tcl::mathfunc::max {*}$reached] - [slow_arrival $input] - $branch_delay}]]
+    # The trunk's last level is sized too, since a gate at the top of its
+    # ladder cannot take up a late trunk buffer.
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set last 1
+        foreach point [clock_loads [[$inst findITerm Y] getNet]] {
+            if {[string match clkbuf_* [[[lindex $point 0] getInst] getName]]} { set last 0 }
         }
-        set worst [tcl::mathfunc::max {*}[lmap change $changes {expr {abs([lindex $change 2])}}]]
-        puts [format "branch round %d: worst %.1f ps from %.0f ps" $round [expr {$worst * 1e12}] [expr {$branch_delay * 1e12}]]
-        foreach change $changes { step_size {*}$change }
+        if {$last} { lappend taps $inst }
     }
 
-    # A leaf that is early at the foot of its ladder gets a small buffer in
-    # front of its input, which delays it by about 15 ps, since a smaller
-    # leaf would break the slew limit at its flops.
-    proc pad_leaf {leaf master} {
+    proc median {values} {
+        set sorted [lsort -real $values]
+        return [lindex $sorted [expr {[llength $sorted] / 2}]]
+    }
+
+    proc mean {values} {
+        return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    }
+
+    # Leaf inputs below a net, through gates, middle stages and pads
+    proc leaf_inputs {net} {
+        set pins {}
+        foreach point [clock_loads $net] {
+            set inst [[lindex $point 0] getInst]
+            set name [$inst getName]
+            if {[string match clkleaf_* $name]} {
+                lappend pins $name/A
+            } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+                lappend pins {*}[leaf_inputs [[$inst findITerm GCLK] getNet]]
+            } elseif {[regexp {^clk(mid|pad|branch|buf)_} $name]} {
+                lappend pins {*}[leaf_inputs [[$inst findITerm Y] getNet]]
+            }
+        }
+        return $pins
+    }
+
+    # A leaf is a stage of the input registers when most of
+    # its flops are such registers, and a branch when most of its leaves are.
+    proc port_share {names} {
+        set count 0
+        foreach name $names { incr count [dict exists $::port_registers $name] }
+        return [expr {$count * 2 >= [llength $names]}]
+    }
+    set port_stages [dict create]
+    foreach leaf $leaves {
+        set flops [lmap point [clock_loads [[$leaf findITerm Y] getNet]] {[[lindex $point 0] getInst] getName}]
+        if {[port_share $flops]} { dict set port_stages [$leaf getName] 1 }
+    }
+    foreach branch $branches {
+        set output [[$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        set reached [lmap pin [leaf_inputs $output] {lindex [split $pin /] 0}]
+        set count 0
+        foreach name $reached { incr count [dict exists $port_stages $name] }
+        if {$count * 2 >= [llength $reached]} { dict set port_stages [$branch getName] 1 }
+    }
+    puts "stages of the input registers: [dict size $port_stages]"
+
+    # A buffer or gate that is early at the foot of its ladder gets a small
+    # buffer in front of its clock input, which delays it by about 15 ps,
+    # since a smaller leaf would break the slew limit at its flops.
+    proc pad_input {inst master} {
         set block [ord::get_db_block]
         set name clkpad_[incr ::clock_buffer_count]
         set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set net [odb::dbNet_create $block ${name}_clk]
         $net setSigType CLOCK
-        set input [$leaf findITerm A]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
         [$pad findITerm A] connect [$input getNet]
         [$pad findITerm Y] connect $net
         $input connect $net
-        lassign [$leaf getLocation] x y
+        lassign [$inst getLocation] x y
         $pad setLocation $x $y
         $pad setPlacementStatus PLACED
     }
 
-    # Leaves to the median flop arrival, which takes up what the branches left
-    for {set round 0} {$round < 6} {incr round} {
+    # Lateness at SS of each stage against the median of its kind. The
+    # stages of the input registers are also held at FF, where
+    # they came out 15 ps later against the median than at SS, and are set
+    # port_lead ahead at the later of the two corners. Their FF lateness is
+    # scaled to SS by the ratio of the medians.
+    proc stage_lateness {arrivals} {
+        set slow_target [median [lmap entry $arrivals {lindex $entry 1}]]
+        set fast_target [median [lmap entry $arrivals {lindex $entry 2}]]
+        set late {}
+        foreach entry $arrivals {
+            lassign $entry stage slow fast
+            set lateness [expr {$slow - $slow_target}]
+            if {[dict exists $::port_stages [$stage getName]]} {
+                set lateness [expr {max($lateness, ($fast - $fast_target) * $slow_target / $fast_target) + $::port_lead}]
+            }
+            lappend late [list $stage $lateness]
+        }
+        return [list $slow_target $late]
+    }
+
+    proc size_or_pad {stage ladder late} {
+        if {$late < -$::pad_threshold && [[$stage getMaster] getName] eq [lindex $ladder 0] && $ladder ne $::tap_ladder} {
+            pad_input $stage $::pad_master
+            return 1
+        }
+        step_size $stage $ladder $late
+        return 0
+    }
+
+    # Branches are set to the median arrival at the leaf inputs that they
+    # reach, and leaves to the median flop arrival. The two are sized in
+    # turn, because a leaf that is resized changes its branch's load. Every
+    # stage is timed before any is resized, since each change retimes the
+    # whole tree.
+    for {set pass 0} {$pass < 3} {incr pass} {
         estimate_parasitics -placement
         set arrivals {}
-        foreach leaf $leaves {
-            set sinks [lmap point [clock_loads [[$leaf findITerm Y] getNet]] {lindex $point 0}]
-            set times [lmap sink $sinks {slow_arrival [[$sink getInst] getName]/[[$sink getMTerm] getName]}]
-            lappend arrivals [list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-                [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        foreach tap $taps {
+            lappend arrivals [list $tap {*}[lrange [mean_arrivals [leaf_inputs [[$tap findITerm Y] getNet]]] 0 1]]
         }
-        set means  [lsort -real [lmap entry $arrivals {lindex $entry 1}]]
-        set target [lindex $means [expr {[llength $means] / 2}]]
-        set earliest [tcl::mathfunc::min {*}[lmap entry $arrivals {lindex $entry 2}]]
-        set latest   [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 3}]]
-        puts [format "leaf round %d: flops from %.1f to %.1f ps, median leaf %.1f ps" $round [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
-        set padded 0
-        foreach entry $arrivals {
-            set leaf [lindex $entry 0]
-            set late [expr {[lindex $entry 1] - $target}]
-            if {$late < -$pad_threshold && [[$leaf getMaster] getName] eq [lindex $buffer_ladder 0]} {
-                pad_leaf $leaf $pad_master
-                incr padded
-            } else {
-                step_size $leaf $buffer_ladder $late
+        lassign [stage_lateness $arrivals] target late
+        set times [lmap entry $arrivals {lindex $entry 1}]
+        puts [format "tap pass %d: leaf inputs from %.1f to %.1f ps, median tap %.1f ps" $pass \
+            [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [expr {$target * 1e12}]]
+        foreach entry $late { step_size {*}[linsert $entry 1 $tap_ladder] }
+
+        for {set round 0} {$round < 2} {incr round} {
+            estimate_parasitics -placement
+            set arrivals {}
+            foreach branch $branches {
+                set gate [string match ICG* [[$branch getMaster] getName]]
+                set output [[$branch findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+                lappend arrivals [list $branch {*}[lrange [mean_arrivals [leaf_inputs $output]] 0 1]]
             }
+            lassign [stage_lateness $arrivals] target late
+            set times [lmap entry $arrivals {lindex $entry 1}]
+            puts [format "branch pass %d round %d: leaf inputs from %.1f to %.1f ps, median branch %.1f ps" $pass $round \
+                [expr {[tcl::mathfunc::min {*}$times] * 1e12}] [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [expr {$target * 1e12}]]
+            set padded 0
+            foreach entry $late {
+                lassign $entry branch lateness
+                set ladder [expr {[string match ICG* [[$branch getMaster] getName]] ? $gate_ladder : $branch_ladder}]
+                incr padded [size_or_pad $branch $ladder $lateness]
+            }
+            puts "branch pass $pass round $round: $padded branches padded"
         }
-        puts "leaf round $round: $padded leaves padded"
+
+        for {set round 0} {$round < 3} {incr round} {
+            estimate_parasitics -placement
+            set arrivals {}
+            set earliest 1.0
+            set latest   0.0
+            foreach leaf $leaves {
+                set sinks [lmap point [clock_loads [[$leaf findITerm Y] getNet]] {lindex $point 0}]
+                set pins  [lmap sink $sinks {string cat [[$sink getInst] getName]/[[$sink getMTerm] getName]}]
+                lassign [mean_arrivals $pins] slow fast first last
+                lappend arrivals [list $leaf $slow $fast]
+                set earliest [expr {min($earliest, $first)}]
+                set latest   [expr {max($latest, $last)}]
+            }
+            lassign [stage_lateness $arrivals] target late
+            puts [format "leaf pass %d round %d: flops from %.1f to %.1f ps, median leaf %.1f ps" $pass $round \
+                [expr {$earliest * 1e12}] [expr {$latest * 1e12}] [expr {$target * 1e12}]]
+            set padded 0
+            foreach entry $late { incr padded [size_or_pad {*}[linsert $entry 1 $buffer_ladder]] }
+            puts "leaf pass $pass round $round: $padded leaves padded"
+        }
     }
 
     # ------------------------------------------------------------------------
@@ -381,6 +604,19 @@ if {$step eq "tree"} {
     foreach pin $sram_clock_pins {
         set name [[$pin getInst] getName]/clk
         puts [format "%s at %+.1f ps from the register mean at SS" $name [expr {([slow_arrival $name] - [dict get $register_means slow]) * 1e12}]]
+    }
+
+    foreach corner {slow fast} {
+        foreach {side label} {right spine-facing left quadrant} {
+            set offsets {}
+            dict for {name where} $port_registers {
+                if {$where eq $side} {
+                    lappend offsets [expr {([corner_arrival $name/CLK $corner] - [dict get $register_means $corner]) * 1e12}]
+                }
+            }
+            puts [format "%s input registers at %s: from %+.1f to %+.1f ps, mean %+.1f ps from the register mean" $label $corner \
+                [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [mean $offsets]]
+        }
     }
 
     save_stage 5_1_cts_tree

@@ -166,8 +166,18 @@ if {$step eq "global"} {
     set_timing_derate -late  -clock -net_delay  1.05
     sta::set_crpr_enabled 1
     detailed_placement
-    global_route -end_incremental \
-        -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt
+
+    # In R16 the incremental route of the repaired nets gave up on congestion
+    # (GRT-0232) after a first route with no overflow, so every net is then
+    # routed again from the start.
+    if {[catch {global_route -end_incremental \
+            -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt} message]} {
+        puts "incremental global route failed: $message"
+        global_route \
+            -congestion_iterations 50 \
+            -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt \
+            -verbose
+    }
     estimate_parasitics -global_routing
 
     # With the derates back, the slow corner was 63 ps short. A second setup
