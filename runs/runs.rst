@@ -33,11 +33,12 @@ R12    pce        detailed route   -            -            -      -         90
 R13    pce_lane   global route     -20.0 (GR)   -126.7       +1.7   0         -     (50.3%)            r13
 R14    pce_lane   ECO              -23.6        -428.6       -25.8  0         0     (49.3%)            r14
 R15    pce_lane   ECO              -20.3        -448.2       -20.8  0         0     (49.3%)            r15
+R16    pce_lane   sign-off         -11.9        -72.5        -2.2   0         0     (50.4%)            r16
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
 for lanes. The block's TNS of R07 is the flow's own final report, the rest
-of its row sign-off's. The layout pictures are ``pce_lane_route.png`` (R12,
+of its row sign-off's. The layout pictures are ``pce_lane_route.png`` (R16,
 M4 to M6) and ``pce_route.png`` (R10, M4 to M8), drawn from the GDS, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by
 ``scripts/layout_png.py`` from the placed

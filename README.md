@@ -13,65 +13,59 @@ in each lane.
 
 The design is **not signed off**. Both levels are routed to GDS and views
 and every check of `signoff run` has been run on each, with SIGNOFF FAIL at
-both. The lane's last whole run (R12) passes DRC, LVS, equivalence, the
-benches, coverage, mutants, IR drop, clocks, slew and its die-area goal,
-and misses setup by 44 ps (145 endpoints, the staging SRAMs' write data
-and the miss selection) and hold by 4.3 ps at FF (43 shift hops). Its hold
-buffers fell from 8.39% to 4.22% of the standard-cell area. The block's
-last whole sign-off (R10, on the lane of R06) misses setup by 8.7 ps, hold
-by 4.8 ps, slew on 36 scan-enable pins and its share of the VDD drop, and
-flat timing across both levels misses hold by 13 ps. The lane has since
-been changed in its RTL and flow and routed again (R13 to R15), without a
-whole sign-off yet, and the block has not been signed off on any lane after
-R06 (see Status).
+both. The lane's last whole run (R16) passes DRC, LVS, equivalence, the
+benches, coverage, mutants, IR drop, electrical, its skew and insertion
+limits and its die-area goal, and misses setup by 11.9 ps at SS (8
+spine-facing inputs), hold by 2.2 ps at FF (4 shift hops) and the TT
+clock-pin slew limit on one pin (62.2 ps against 60 ps). The block's last
+whole sign-off (R10, on the lane of R06) misses setup by 8.7 ps, hold by
+4.8 ps, slew on 36 scan-enable pins and its share of the VDD drop, and
+flat timing across both levels misses hold by 13 ps. The block has been
+rebuilt on the lane of R16 through its global route, without a sign-off
+yet (see Status).
 
 ## Targets and results
 
 The targets of the specification are given against the measured results in
-the following table. Lane figures come from the whole sign-off run of R12
-(commits 5b68156 and 6dc2569) and block figures from the runs of R10
-(commit 9e35bd2, on the lane of R06) unless the row names another run.
-Figures that rest on the SRAM's typical-only view are estimates.
+the following table. Lane figures come from the whole sign-off run of R16
+(commit 648e743) and block figures from the runs of R10 (commit 9e35bd2, on
+the lane of R06) unless the row names another run. Figures that rest on
+the SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, all-hit pages | at least 500 lines per 1,000 cycles | 500 | bench `test=workload`, R03 |
 | Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R03 |
 | Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R03 |
-| Lane size | about 26,000 cells (planned 25,628) | 25,626 synthesized, 34,356 placed and routed | R12 |
+| Lane size | about 26,000 cells (planned 25,628) | 25,638 synthesized, 35,000 placed and routed | R16 |
 | Spine size | about 16,000 cells (planned 21,700) | 21,657 synthesized | R07 |
-| Setup, lane, SS, 5% OCV, extracted | 0 ps | **-44.0 ps** (145 endpoints) | R12 |
-| Hold, lane, func, SS / TT / FF | 0 ps | met / met / **-4.3 ps** (43 endpoints) | R12 |
-| Hold, lane, shift, SS / FF | 0 ps | met / **-4.3 ps** (43 endpoints) | R12 |
+| Setup, lane, SS, 5% OCV, extracted | 0 ps | **-11.9 ps** (8 endpoints) | R16 |
+| Hold, lane, func, SS / TT / FF | 0 ps | met / met / **-2.2 ps** (4 endpoints) | R16 |
+| Hold, lane, shift, SS / FF | 0 ps | met / **-2.2 ps** (4 endpoints) | R16 |
 | Setup and hold, block (lanes by their views) | 0 ps | **setup -8.7 ps** at SS, **hold -4.8 ps** at FF | R10 |
 | Flat timing across both levels | 0 ps | setup **-8.7 ps** at SS, hold **-13.0 / -13.3 ps** at SS / FF | R10 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 237.2 ps (own clock report); block 496.4 ps, port to the latest pin (flat) | R12, R07 |
-| Skew | 80 ps in a partition, 100 ps across | lane 52.9 ps; spine 31.2 ps (placement parasitics); flat: 56.6 ps in each lane, 83.5 ps across | R12, R10, R07 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 46.9 ps | R12 |
-| Hold buffers | under 8% of standard-cell area | lane 4.22%; block 7.09% at the tree, with the lane's hold buffers of R06 taken by name | R12, R10 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R12, R10 |
-| Lane utilization | 52% | 50.5% routed | R12 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block 496.4 ps, port to the latest pin (flat) | R16, R07 |
+| Skew | 80 ps in a partition, 100 ps across | lane 79.8 ps; spine 31.2 ps (placement parasitics); flat: 56.6 ps in each lane, 83.5 ps across | R16, R10, R07 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane **62.2 ps** (one pin) | R16 |
+| Hold buffers | under 8% of standard-cell area | lane 6.44%; block 7.09% at the tree, with the lane's hold buffers of R06 taken by name | R16, R10 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R16, R10 |
+| Lane utilization | 52% | 50.4% routed | R16 |
 | Top channels | at most 12 um | 4.00 to 4.09 um | R07 |
-| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.30% VDD, 0.33% VSS; block **2.11%** on VDD | R12, R10 |
+| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block **2.11%** on VDD | R16, R10 |
 | Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); all 80 chains of the routed block shift through its ports | R02, R07 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
-| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,434 um2; block 223.18 x 384.75 um, 85,869 um2 bounding box | R12, R10 |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 223.18 x 384.75 um, 85,869 um2 bounding box | R16, R10 |
 
 ## Status
 
 Every miss stands in `signoff/pending` with its figure and its run.
 
-**Lane (R12).** Three in four of the hold buffers of R11 sat on shift
-hops, because chains stitched by location changed clock net at 3,811 of
-6,886 hops and the global route gave every hop 16 ps of hold margin. The
-chains now keep the flops of one clock net together (737 hops change), and
-scan data pins keep the tree's 8 ps margin while data pins get 16 ps: hold
-buffers fell from 8,197 to 3,952 (8.39% to 4.22%) and slew is met. Setup
-missed by 44 ps on the staging SRAMs' write data, behind chains of weak
-buffers on two select registers, and on the miss selection; hold missed by
-4.3 ps at FF on 43 shift hops between tracker entries behind different
-clock gates. R12 is the lane's last whole sign-off.
+**Lane (R12).** The chains keep the flops of one clock net together, and
+scan data pins keep the tree's 8 ps hold margin while data pins get 16 ps,
+which took the hold buffers from 8.39% to 4.22%. Setup missed by 44 ps on
+the staging SRAMs' write data and on the miss selection, and hold by
+4.3 ps at FF on 43 shift hops (runs/r12_lane_scan_grouping.rst).
 
 **Lane (R13 to R15).** Each of these runs took the causes that the one
 before it showed into the RTL or the flow (runs/r13_lane_select_copies.rst,
@@ -94,15 +88,30 @@ runs/r14_lane_miss_pipeline.rst, runs/r15_lane_hold_cells.rst):
   hold -9.7, -16.0 and -20.8 ps at SS, TT and FF (76 to 152 endpoints).
   Its whole sign-off (not recorded) gives the same figures, and its VSS
   drop is 0.515% against the lane's 0.5%; DRC, LVS, equivalence, the
-  benches, mutants, electrical and power pass. The table above keeps the
-  figures of R12, whose hold is closer to closure.
+  benches, mutants, electrical and power pass.
 
-The hold misses of R15 are the spine-facing inputs. Their registers'
-branch buffer stayed at the foot of its ladder (BUFx4f, 66.8 ps at FF,
-where a clock gate takes 21.4 ps), so they arrive about 51 ps after the
-budget's reference register, and delay cells cannot make up for it because
-the same paths are short of setup slack at SS. That, and the tracker's
-dependency-clear path at SS, are the lane's open causes.
+**Lane (R16).** R15's routed tree showed that the tree held back both its
+setup and its hold: one trunk buffer drove 14 branches with 104 ps of slew,
+the entries' line gates behind it arrived last, and the routed skew at SS
+was 88.3 ps. The tree stage now splits every trunk net to at most four
+loads, sizes the trunk's last buffers, the branches and the leaves in turn
+against the median arrival of their kind, and sets the input registers
+15 ps ahead of the median at the later of SS and FF
+(runs/r16_lane_tree_median.rst). The routed lane read setup -10.1 ps on 16
+endpoints before the ECO, against -25.7 ps on 195 in R15. Its whole
+sign-off gives SIGNOFF FAIL with 25 checks passed:
+
+* setup -11.9 ps at SS on 8 spine-facing inputs, where the ECO's hold
+  repair at FF put delay cells that the early registers cannot afford at
+  SS (the registers are 26 ps ahead of the mean at SS and 10.5 ps at FF);
+* hold -2.2 ps at FF on 4 shift hops between tracker entries;
+* clock-pin slew 62.2 ps at TT on one pin (`u_rx.fill_valid_q`), which
+  the tree stage read as 57.3 ps on placement parasitics;
+* record, which passes once the run is recorded (done), and ir, which
+  failed only because its pending row was no longer needed (removed).
+
+The skew at SS is 79.8 ps against 80 ps, the insertion delay 238.8 ps and
+the hold buffers 6.44% of the standard-cell area.
 
 **ECO stage.** It removes every wire and guide and routes the level again,
 global and detailed, since an incremental route failed (RSZ-0074, and a
@@ -155,17 +164,26 @@ from R12's.
   branches needs more than the 8 ps that scan data pins get (R12).
 - The ECO stage routes the whole level again, which moves hold by a few ps
   on untouched endpoints; routing only the touched nets does not converge.
+  Its FF session stands in for SS setup with a 70 ps setup margin, which
+  the spine-facing inputs did not have at SS in R16.
 - Placement's design repair builds high-fan-out select nets as chains of
   weak buffers, since neither Liberty nor the SDC limits fan-out (R12). The
   SRAM data selects are now copied in the RTL; other nets are not limited.
-- The lane tree's stage sizing balances each branch to a common delay from
-  its own input and reads it on placement parasitics. In R14 and R15 the
-  spine-facing port registers arrived about 51 ps after the budget's
-  reference register at FF.
+- The lane tree is sized on placement parasitics. Its spine-facing input
+  registers hang from buffer branches while most registers sit behind
+  clock gates, so they are 26 ps ahead of the mean at SS but only 10.5 ps
+  at FF (R16), and up to 6.5 ps after it at FF. Delay cells for FF hold on
+  those inputs then cost setup at SS, which is where R16 misses.
+- The tree stage splits the trunk's second level from the root, so the
+  root's net drives 14 buffers across the lane, and its wire, which does
+  not scale between corners, is the longest in the tree (R16).
+- The tree stage's clock-pin slew check reads placement parasitics, and
+  one pin over the limit at TT after routing (62.2 ps, R16) passed it at
+  57.3 ps.
 - Clearing a dependency column when its entry's event occurs takes the
   scheduler's grant, which depends on every entry's state, into every
-  entry's dependency vector in the same cycle. This path misses setup at
-  SS in R14 and R15.
+  entry's dependency vector in the same cycle. This path missed setup at
+  SS in R14 and R15, behind 134 ps of skew, and meets it in R16.
 - The staging SRAM has a typical view only, so every figure on its paths is
   an estimate.
 - The bench checks the generation bit of a memory read only where it knows
