@@ -14,13 +14,14 @@ parasitics and its constraints for each mode. Function, packet formats and
 ordering rules are given in Bajada-PCE specification and Bajada-PCE
 interface and behaviour, and are not repeated here.
 
-The design is not signed off. The pin groups, outlines and clock figures of
-sections 2 and 3 come from runs R06 (lane) and R07 (block, assembled from
-the smaller lane of run R05); the abstract of the lane is the same in R06,
-R09, R11 and R12, byte for byte. The drop table and the known limitations
-(section 4) give the last runs: the lane of R12 and the block of R10. Every figure on
-a path through a staging SRAM rests on the typical-only view of the SRAM and
-is an estimate.
+The design is not signed off. The lane's outline and pin groups in section
+2 come from run R16, and the placement of its four instances from the
+block's floorplan on that lane. The block's ports and the clock figures of
+section 3 come from run R07 (block, assembled from the smaller lane of run
+R05). The drop table and the known limitations (section 4) give the last
+runs: the lane of R16 and the block of R10. Every figure on a path through
+a staging SRAM rests on the typical-only view of the SRAM and is an
+estimate.
 
 2. Lane partition abstract
 ==========================
@@ -28,19 +29,20 @@ is an estimate.
 2.1 Outline and orientation
 ---------------------------
 
-The lane of R06 is 93.582 × 186.300 um, with its core 0.54 um inside each
+The lane of R16 is 93.474 × 186.030 um, with its core 0.54 um inside each
 edge. It is drawn with its outward edge, which faces the data-array
 quadrant, to the west and its spine-facing edge to the east. The placement
-of the four instances in R07, which holds the lane of R05 (89.424 ×
-177.930 um), is given in the following table.
+of the four instances in the block's floorplan on the lane of R16 (die
+222.966 × 384.210 um) is given in the following table, with the lower-left
+corner of each instance.
 
 =========== =========== =================== =========== =================
-Instance    Position    Origin (um)         Orientation Spine-facing edge
+Instance    Position    Lower left (um)     Orientation Spine-facing edge
 =========== =========== =================== =========== =================
-``u_lane0`` north-west  (3.996, 186.048)    R0 (N)      east
-``u_lane1`` north-east  (121.446, 186.048)  MY (FN)     west
+``u_lane0`` north-west  (3.996, 194.112)    R0 (N)      east
+``u_lane1`` north-east  (125.496, 194.112)  MY (FN)     west
 ``u_lane2`` south-west  (3.996, 4.032)      R0 (N)      east
-``u_lane3`` south-east  (121.446, 4.032)    MY (FN)     west
+``u_lane3`` south-east  (125.496, 4.032)    MY (FN)     west
 =========== =========== =================== =========== =================
 
 The following rules hold for every instance.
@@ -68,29 +70,29 @@ The following rules hold for every instance.
 --------
 
 Every signal pin is one rectangle at the edge of the lane, 0.084 × 0.024 um
-on M4 or 0.070 × 0.032 um on M6. Pins take every other routing track of their
-layer, so neighbouring pins on one layer are at least 0.096 um (M4) or
-0.128 um (M6) apart. The pin groups of R06 are given in the following
-table, with the span measured from the south edge of the lane and the pitch
-given as the closest spacing on each layer.
+on M4 (861 pins) or 0.070 × 0.032 um on M6 (667 pins). The pins of each
+group are spaced evenly along its band, so neighbouring pins on one layer
+are at least 0.192 um (M4) or 0.256 um (M6) apart. The pin groups of R16
+are given in the following table, with the span measured from the south
+edge of the lane and the pitch given as the closest spacing on each layer.
 
 ================================== === ===== ============ ================= ======= ============
 Pins                               Dir Count Edge         Span (um)         Layers  Pitch (um)
 ================================== === ===== ============ ================= ======= ============
-``quad_rd_data``                   in  512   outward      58.76 to 137.39   M4, M6  0.096, 0.128
-``quad_wr_data``                   out 512   outward      41.00 to 114.70   M4, M6  0.096, 0.128
-``quad_rd_cmd*``, ``quad_wr_cmd*`` out 34    outward      87.95 to 98.70    M4, M6  0.288, 0.128
-``line_*``                         in  99    spine-facing 3.98 to 62.61     M4, M6  0.480, 0.448
-``dst_*``                          in  18    spine-facing 45.28 to 63.08    M4      0.480
-``retire_*``                       out 4     spine-facing 65.23 to 76.37    M6      3.712
-``rst_n``                          in  1     spine-facing 82.00             M6
-``clk``                            in  1     spine-facing 93.13             M4
-``scan_en``, ``scan_in``           in  17    spine-facing 100.96 to 122.60  M4      0.672
-``scan_out``                       out 16    spine-facing 111.08 to 121.26  M4      0.672
-``fill_*`` but ``fill_credit``     in  265   spine-facing 123.04 to 182.46  M4, M6  0.144, 0.320
-``fill_credit``                    out 1     spine-facing 150.59            M4
-``miss_*`` but ``miss_credit``     out 47    spine-facing 123.22 to 156.11  M6      0.320
-``miss_credit``                    in  1     spine-facing 152.46            M6
+``quad_rd_data``                   in  512   outward      53.71 to 158.03   M4, M6  0.192, 0.256
+``quad_wr_data``                   out 512   outward      28.00 to 129.61   M4, M6  0.192, 0.256
+``quad_rd_cmd*``, ``quad_wr_cmd*`` out 34    outward      87.63 to 98.38    M4, M6  1.824, 0.384
+``line_*``                         in  99    spine-facing 4.11 to 62.86     M4, M6  1.344, 0.768
+``dst_*``                          in  18    spine-facing 36.25 to 61.16    M4      1.344
+``retire_*``                       out 4     spine-facing 65.10 to 76.30    M6      3.712
+``rst_n``                          in  1     spine-facing 81.87             M6
+``clk``                            in  1     spine-facing 93.04             M4
+``scan_en``, ``scan_in``           in  17    spine-facing 111.61 to 122.46  M4      0.672
+``scan_out``                       out 16    spine-facing 100.81 to 110.94  M4      0.672
+``fill_*`` but ``fill_credit``     in  265   spine-facing 122.94 to 182.17  M4, M6  0.288, 0.512
+``fill_credit``                    out 1     spine-facing 178.38            M4
+``miss_*`` but ``miss_credit``     out 47    spine-facing 123.02 to 148.50  M6      0.512
+``miss_credit``                    in  1     spine-facing 136.02            M6
 ================================== === ===== ============ ================= ======= ============
 
 The lane has 1,528 signal pins. With 32 tracker entries ``miss_entry[5]`` is
@@ -197,9 +199,20 @@ TT     114.0         176.9        164.7
 FF     92.2          151.8        130.9
 ====== ============= ============ ===========
 
-The clock report of the lane alone (R06) reads the undriven pin at SS without
-OCV. It gives arrivals from 160.7 to 217.9 ps with a mean of 185.1 ps and a
-skew of 57.2 ps, and the two SRAM clock pins at 183.6 and 200.1 ps.
+The clock report of the lane alone reads the undriven pin without OCV.
+Its figures for the lane of R16 are given in the following table; the
+timing views of R16 have not been read for this section.
+
+====== ============= ============ =========== =========== ========================
+Corner Earliest (ps) Latest (ps)  Mean (ps)   Skew (ps)   SRAM clock pins (ps)
+====== ============= ============ =========== =========== ========================
+SS     158.9         238.8        197.8       79.8        184.5, 201.7
+TT     125.5         182.1        151.1       56.5        140.1, 154.7
+FF     107.8         155.8        126.2       48.1        115.5, 129.2
+====== ============= ============ =========== =========== ========================
+
+The spine-facing input registers of R16 are set ahead of the mean: by
+26.1 ps on average at SS, 16.1 ps at TT and 10.5 ps at FF.
 
 2.7 Supply pins
 ---------------

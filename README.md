@@ -124,21 +124,20 @@ delay cells of every hold repair are dont-touch in its setup repair.
 commit 6dc2569) with a denser top grid (M7 and M8 at twice the density,
 2 um M9 straps, for R10's 2.11% VDD drop), a shift-mode SDC that holds
 scan_en at the flops, 8 ps of hold margin for flat timing, and its spine
-chains regrouped by clock net within windows of 24 flops. A first grouping
-over whole half-bands put hops of 300 um into the spine's chains and
-overflowed its global route by 882; the windows cured that. Its global
-route then had no overflow, setup -1.2 ps at SS and hold +0.9 ps at FF,
-but its detailed route did not converge: its markers went from 14,910 to
-498 by the 24th iteration and back to 3,756 at the 25th, mostly shorts and
-end-of-line spacing on M2 to M5, where R10 routed clean. The run was
-stopped there, so the block has no sign-off on the lane of R12 and its
-figures are still those of R10. The spine took 5,440 hold buffers at the
-tree (margin 8 ps), which crowd its column; that, and the M7 tracks that
-the denser grid takes, are the first suspects. The same detailed route,
-continued from its saved global route for 29 iterations (about two hours),
-still left 901 markers (runs/r13_lane_select_copies.rst). The block has
-not been rebuilt on the lanes of R13 to R15, whose outline and pins differ
-from R12's.
+chains regrouped by clock net within windows of 24 flops. Its global route
+had no overflow, but its detailed route did not converge: 901 markers were
+left after 29 iterations (about two hours), mostly shorts and end-of-line
+spacing on M2 to M5, where R10 routed clean (runs/r13_lane_select_copies.rst).
+The spine's 5,440 hold buffers at the tree and the M7 tracks that the
+denser grid takes were the first suspects.
+
+The block was then rebuilt by make on the lane of R16 (commit 8f1a88f).
+Its spine took 2,774 hold buffers at the tree and 355 in the global route,
+and its global route had no overflow, with setup +0.7 ps at SS and hold
++7.6 and +4.0 ps at SS and FF on global-route parasitics. Its detailed
+route began with 14,482 markers; the state it reached is given in
+runs/runs.rst. The block has no sign-off on a lane after R06, so its
+figures in the table above are still those of R10.
 
 ## Known weaknesses
 
