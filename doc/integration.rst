@@ -118,7 +118,9 @@ func   spine   ``line_*``, ``dst_*``, ``fill_*``,            714       20       
                ``miss_*``, ``retire_*``, ``rst_n``
 func   scan    ``scan_en`` and ``scan_in`` in, ``scan_out``  445       0         445        0
                out
-shift  all     every port but ``clk``                        2000      0         2000       0
+shift  all     every port but ``clk``                        2000      -         2000       0
+shift  edge    ``quad_rd_data``, ``scan_en``, ``scan_in``    -         0         -          -
+shift  spine   every other input but ``clk``                 -         20        -          -
 ====== ======= ============================================= ========= ========= ========== ==========
 
 In functional mode the scan group binds no path. ``scan_en`` is held at 0,
