@@ -31,6 +31,7 @@ step function_pce signoff run signoff/pce.toml --only lock,design,bench,coverage
 step function_lane signoff run signoff/pce_lane.toml --only lock,design,bench,coverage --out build/signoff/ci.pce_lane.function
 
 step xcheck make xcheck
+step budgets make check-budgets
 
 # Lane flow through global placement, placement checks and floorplan check
 step lane_place_checks make ci-lane

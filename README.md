@@ -270,8 +270,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the block
-and `lock,design,bench,coverage` on the lane, the four-state check, the lane
-flow through placement with its floorplan check (and that check's failing
+and `lock,design,bench,coverage` on the lane, the four-state check, the
+check of the integration notes' port budgets against the lane SDCs (and its
+failing case), the lane flow through placement with its floorplan check (and that check's failing
 case), the scan shift simulation of the placed lane and `signoff run
 --early` on both levels.
 
