@@ -430,7 +430,7 @@ which no signed-off block holds yet.
 ====== ============ ======================= ======================= =====
 Level  Share        ``VDD``                 ``VSS``                 Run
 ====== ============ ======================= ======================= =====
-lane   0.5%         0.30% (2.13 mV)         0.33% (2.29 mV)         R12
+lane   0.5%         0.26% (1.80 mV)         0.24% (1.65 mV)         R16
 top    2.0%         **2.11%** (14.74 mV)    1.59% (11.15 mV)        R10
 ====== ============ ======================= ======================= =====
 
@@ -446,13 +446,15 @@ Item              Limitation                                    Effect          
 SRAM view         the staging SRAM has a typical view only,     every figure on an SRAM path or clock pin is  all
                   used at every corner and derated by 10% in    an estimate, and so are power and IR drop
                   place of 5%
-lane setup        -44.0 ps at SS on 145 endpoints: the staging    none at the ports, because the paths lie      R12
-                  SRAMs' write data and ``miss_line``           inside the lane
-lane hold         -4.3 ps at FF on 43 shift hops between        shift mode at FF is not hold clean inside the R12
-                  tracker entries behind different clock gates  lane; functional mode misses the same hops
+lane setup        -11.9 ps at SS on 8 spine-facing inputs,      the lane misses its own 714 ps input budget   R16
+                  whose delay cells for FF hold exceed what     on these inputs by up to 11.9 ps
+                  their early registers leave at SS
+lane hold         -2.2 ps at FF on 4 shift hops between         shift mode at FF is not hold clean inside the R16
+                  tracker entries                               lane; functional mode misses the same hops
                                                                 only because their scan data pins are timed
+lane clock slew   one clock pin at 62.2 ps against 60 ps at TT  none at the ports                             R16
 lane in block     the block of R10 holds the lane of R06        the block must be signed off on the lane of   R10
-                                                                R12, whose abstract is the same
+                                                                R16, whose outline and pins differ
 block setup       -8.7 ps at SS on 5 endpoints inside the spine none at the ports                             R10
 block hold        -4.8 ps at FF on 43 endpoints (spine scan     the spine's miss arbiter can capture a lane's R10
                   data pins and lane-to-spine memory-read       next memory-read value at FF

@@ -1038,9 +1038,9 @@ Script                              Check                                       
                                     orientation, routing layers and chain lengths
 ``scripts/check_final_layout.tcl``  routed lane utilization and top channel widths      section 7
 ``scripts/cell_shares.tcl``         SLVT share of cells and hold-buffer share of        section 8.1
-                                    standard-cell area, at each level and for the block,
-                                    with hold buffers taken from the lists that every
-                                    hold repair writes
+                                    standard-cell area, at each level and for the
+                                    block, with hold buffers taken from the lists that
+                                    every hold repair writes
 =================================== =================================================== ============
 
 With ``SCAN_CUT=N`` the scan shift script ties the scan input of the middle

@@ -16,16 +16,16 @@ lock,design,bench,coverage,mutants -j 2``.
 
 The figures before and after are given in the following table.
 
-======================== ================== ========================= ================
-Level, draw              Before             After                     Output
-======================== ================== ========================= ================
-``pce``, all             27 of 30           27 of 30                  verif.pce.gen
-``pce``, control         15 of 20           17 of 20                  verif.pce.gen
-``pce_lane``, all        29 of 30           30 of 30                  verif.lane.gen
-``pce_lane``, control    14 of 20           20 of 20                  verif.lane.gen
+======================== ================== =========================== ================
+Level, draw              Before             After                       Output
+======================== ================== =========================== ================
+``pce``, all             27 of 30           27 of 30                    verif.pce.gen
+``pce``, control         15 of 20           17 of 20                    verif.pce.gen
+``pce_lane``, all        29 of 30           30 of 30                    verif.lane.gen
+``pce_lane``, control    14 of 20           20 of 20                    verif.lane.gen
 Coverage, both levels    100% of lines      100% of lines and branches
 Bench, all 12 runs       4.3 s              7.6 s (block), 6.4 s (lane)
-======================== ================== ========================= ================
+======================== ================== =========================== ================
 
 2. New checks
 =============

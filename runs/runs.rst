@@ -10,7 +10,7 @@ the worst of the corners that sign-off checks.
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 Run    Level      Stage reached    WNS (ps)     TNS (ps)     Hold   Overflow  DRC   Area (um2)         Record
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
-R01    pce_lane   synthesis        -            -            -      -         -     7,080 synthesized r01
+R01    pce_lane   synthesis        -            -            -      -         -     7,080 synthesized  r01
 R01    pce        synthesis        -            -            -      -         -     -                  r01
 R02.1  pce_lane   placement        -15.2        -18.0        -      -         -     8,120 (53.1%)      r02
 R02.12 pce_lane   placement        -0.3         -0.7         -      -         -     8,161 (52.2%)      r02

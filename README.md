@@ -37,7 +37,7 @@ the SRAM's typical-only view are estimates.
 | Throughput, all-hit pages | at least 500 lines per 1,000 cycles | 500 | bench `test=workload`, R03 |
 | Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R03 |
 | Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R03 |
-| Lane size | about 26,000 cells (planned 25,628) | 25,638 synthesized, 35,000 placed and routed | R16 |
+| Lane size | about 26,000 cells (planned 25,628) | 25,638 synthesized, 35,001 placed and routed | R16 |
 | Spine size | about 16,000 cells (planned 21,700) | 21,657 synthesized | R07 |
 | Setup, lane, SS, 5% OCV, extracted | 0 ps | **-11.9 ps** (8 endpoints) | R16 |
 | Hold, lane, func, SS / TT / FF | 0 ps | met / met / **-2.2 ps** (4 endpoints) | R16 |
