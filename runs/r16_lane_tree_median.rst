@@ -143,6 +143,11 @@ Hold buffers                       4.22%            6.44%
 
 The spine-facing inputs need a window that holds at both corners: their
 registers should scale with the gated registers between SS and FF, or
-the ECO's FF session should check SS setup on the paths it delays. The
+the ECO's FF session should check SS setup on the paths it delays. A
+session with both corners' extracted parasitics loaded (not part of the
+flow) read the worst of them, ``line_src[27]``, at -12.1 ps setup at SS
+and +12.7 ps hold at FF. An HB1 delay cell takes about 30 ps at SS and
+12 ps at FF, so a cell about 16 ps faster at SS in place of one of its
+two would leave roughly +4 ps of setup and +6 ps of hold. The
 tree stage's second-level splits should hang from their own parent rather
 than from the root, and its slew check needs a margin for routing.

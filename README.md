@@ -107,8 +107,10 @@ sign-off gives SIGNOFF FAIL with 25 checks passed:
 * hold -2.2 ps at FF on 4 shift hops between tracker entries;
 * clock-pin slew 62.2 ps at TT on one pin (`u_rx.fill_valid_q`), which
   the tree stage read as 57.3 ps on placement parasitics;
-* record, which passes once the run is recorded (done), and ir, which
-  failed only because its pending row was no longer needed (removed).
+* record, because the run had not yet been recorded in
+  `runs/signoff.csv`, and ir, only because the VSS row of R15 was no
+  longer needed. The run is now recorded, the row is removed, and ir run
+  alone on the same layout then passed.
 
 The skew at SS is 79.8 ps against 80 ps, the insertion delay 238.8 ps and
 the hold buffers 6.44% of the standard-cell area.
