@@ -34,6 +34,7 @@ R13    pce_lane   global route     -20.0 (GR)   -126.7       +1.7   0         - 
 R14    pce_lane   ECO              -23.6        -428.6       -25.8  0         0     (49.3%)            r14
 R15    pce_lane   ECO              -20.3        -448.2       -20.8  0         0     (49.3%)            r15
 R16    pce_lane   sign-off         -11.9        -72.5        -2.2   0         0     (50.4%)            r16
+R16    pce        detailed route   +0.7 (GR)    0.0          +4.0   0         705   -                  r16
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core

@@ -137,8 +137,8 @@ The block was then rebuilt by make on the lane of R16 (commit 8f1a88f).
 Its spine took 2,774 hold buffers at the tree and 355 in the global route,
 and its global route had no overflow, with setup +0.7 ps at SS and hold
 +7.6 and +4.0 ps at SS and FF on global-route parasitics. Its detailed
-route began with 14,482 markers; the state it reached is given in
-runs/runs.rst. The block has no sign-off on a lane after R06, so its
+route fell from 14,482 markers to 705 over 15 iterations and was still
+falling when it was stopped (runs/r16_lane_tree_median.rst). The block has no sign-off on a lane after R06, so its
 figures in the table above are still those of R10.
 
 ## Known weaknesses
