@@ -404,15 +404,16 @@ so the scan paths are false there. The chains of the north lanes run about
 The block grid is given in the following table. The spine and the
 channels also carry the M1 and M2 rails and M5 and M6 straps.
 
-===== =========== ==================================== ==========================================
-Layer Width (um)  Pitch                                Connects
-===== =========== ==================================== ==========================================
-M7    0.544       a pair every 10.8 um                 the lanes' M6 supply pins
-M8    1.6         a pair every 20 um                   M7 to M9
-M9    1.6         each rail every 40 um, 20 um apart   supply pins and feed points
-===== =========== ==================================== ==========================================
+===== =========== ============================================== ==========================================
+Layer Width (um)  Pitch                                          Connects
+===== =========== ============================================== ==========================================
+M7    0.544       a pair every 5.4 um over the lanes and           the lanes' M6 supply pins
+                  channels, every 10.8 um over the spine column
+M8    1.6         a pair every 10 um                             M7 to M9
+M9    2.0         each rail every 40 um, 20 um apart             supply pins and feed points
+===== =========== ============================================== ==========================================
 
-The M9 straps are vertical, with ``VSS`` at x = 9.74 um and every 40 um
+The M9 straps are vertical, with ``VSS`` centred at x = 10.54 um and every 40 um
 after it and ``VDD`` 20 um to the east of each. They are the supply pins of
 the block. In the drop analysis the bumps of the chip are stood in for by
 feed points on the M9 straps, 40 um apart along each strap, with the ``VSS``

@@ -42,7 +42,7 @@ endef
 pce_openroad = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) \
     openroad -no_init -no_splash -exit -threads $(PCE_THREADS) $(1)
 
-.PHONY: pce-cts pce-route pce-final pce-views-final
+.PHONY: pce-cts pce-route pce-eco pce-final pce-views-final
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -62,9 +62,16 @@ pce-route: pce-cts
 	    ROUTE_STEP=global $(call pce_openroad,flow/pce_route.tcl) && \
 	    ROUTE_STEP=detail $(call pce_openroad,flow/pce_route.tcl))
 
-pce-final: pce-route
+# The router's last few markers are mended on the routed database by
+# routing their signal nets again. With none left, the database passes on.
+pce-eco: pce-route
+	$(call pce_stage,eco,$(PCE_DIR)/5_eco.odb,\
+	    $(PCE_DIR)/5_route.odb $(PCE_DIR)/reports/5_route_drc.rpt flow/pce_eco.tcl $(PCE_COMMON),\
+	    $(call pce_openroad,flow/pce_eco.tcl))
+
+pce-final: pce-eco
 	$(call pce_stage,final,$(PCE_DIR)/6_final.odb $(PCE_DIR)/6_final.gds $(PCE_DIR)/6_final.v $(PCE_DIR)/6_final.spef,\
-	    $(PCE_DIR)/5_route.odb flow/pce_finish.tcl $(LANE_GDS) $(PCE_COMMON),\
+	    $(PCE_DIR)/5_eco.odb $(PCE_DIR)/reports/5_eco_drc.rpt flow/pce_finish.tcl $(LANE_GDS) $(PCE_COMMON),\
 	    $(call pce_openroad,flow/pce_finish.tcl))
 
 # Each corner in its own session.

@@ -628,6 +628,7 @@ foreach inst [$block getInsts] {
 }
 close $hold_list
 
+puts "notch band [notch_band]: [pad_notch_band] cells padded"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

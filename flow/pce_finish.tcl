@@ -9,7 +9,7 @@ source [file dirname [info script]]/common.tcl
 # Load, slow and fast corners
 # ----------------------------------------------------------------------------
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 define_corners slow fast
 set flavours [kit_flavours [db_cell_names]]
 source $platform_dir/liberty_suppressions.tcl
@@ -41,7 +41,7 @@ if {![design_is_routed -verbose]} { lappend failures "nets left unrouted" }
 set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
 if {$antenna_nets != 0} { lappend failures "$antenna_nets nets with antenna violations" }
 
-set drc_report $build_dir/reports/5_route_drc.rpt
+set drc_report $build_dir/reports/5_eco_drc.rpt
 if {![file exists $drc_report]} {
     lappend failures "no router DRC report"
 } else {

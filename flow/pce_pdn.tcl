@@ -57,6 +57,65 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # ----------------------------------------------------------------------------
+# Spine M7
+# ----------------------------------------------------------------------------
+
+# The lanes need M7 every 5.4 um, but over the spine column those straps
+# take vertical tracks from the band under the notch, through which every
+# mesh stop net passes. R10's block, with M7 every 10.8 um, routed clean
+# there. Every second strap pair over the spine is therefore taken out with
+# its vias, so the spine keeps R10's pitch.
+set block [ord::get_db_block]
+set spine_left  0.0
+set spine_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set box [$inst getBBox]
+    set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {$centre < $spine_right / 2} {
+        set spine_left [expr {max($spine_left, [ord::dbu_to_microns [$box xMax]] + $lane_halo)}]
+    } else {
+        set spine_right [expr {min($spine_right, [ord::dbu_to_microns [$box xMin]] - $lane_halo)}]
+    }
+}
+set m7_pitch 5.4
+set removed_straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+            set x0 [ord::dbu_to_microns [$box xMin]]
+            set x1 [ord::dbu_to_microns [$box xMax]]
+            if {$x0 < $spine_left || $x1 > $spine_right} continue
+            if {int(floor(($x0 - $spine_left) / $m7_pitch)) % 2 == 1} {
+                lappend removed_straps [list $box [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set removed_vias 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} { set via [$box getTechVia] }
+            if {[[$via getTopLayer] getName] ne "M7" && [[$via getBottomLayer] getName] ne "M7"} continue
+            foreach strap $removed_straps {
+                if {[$box xMin] >= [lindex $strap 1] && [$box xMax] <= [lindex $strap 2]} {
+                    odb::dbSBox_destroy $box
+                    incr removed_vias
+                    break
+                }
+            }
+        }
+    }
+}
+foreach strap $removed_straps { odb::dbSBox_destroy [lindex $strap 0] }
+puts [format "spine M7: %d straps and %d vias removed between %.3f and %.3f um" \
+    [llength $removed_straps] $removed_vias $spine_left $spine_right]
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

@@ -139,6 +139,7 @@ if {$step eq "global"} {
     repair_timing -setup -repair_tns 100 -max_utilization $max_repair_utilization -verbose
     sta::set_crpr_enabled 1
 
+    puts "notch band [notch_band]: [pad_notch_band] cells padded"
     detailed_placement
     check_placement -verbose
     global_route \

@@ -52,6 +52,62 @@ set min_route_layer  M2
 set max_route_layer  M7
 set supply_pin_layer M9
 
+# The band of the spine under the notch floor holds the mesh inputs'
+# registers and most of their hold cells, and every mesh stop net and the
+# north lanes' upper fill pins pass through it. R16's block left two thirds
+# of its detailed-route markers there (y 355 to 364 um), and all but a few
+# after four iterations, with the rest of the spine clean. Cells in the
+# band keep a free site on each side for pin access. Holding back 25% of
+# M2 to M5 in the band left the global route with overflow there, so the
+# band has no routing adjustment of its own.
+set notch_band_depth   16.0
+set notch_band_padding 1
+
+# The band's box in um: the spine column between the lanes, from the notch
+# floor less the band's depth up to the top edge.
+proc notch_band {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set width [ord::dbu_to_microns [$die dx]]
+    set height [ord::dbu_to_microns [$die dy]]
+    lassign [notch_edges $width $height] west east floor
+    set left 0.0
+    set right $width
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::lane_master} continue
+        set box [$inst getBBox]
+        set lane_west [ord::dbu_to_microns [$box xMin]]
+        set lane_east [ord::dbu_to_microns [$box xMax]]
+        if {$lane_east <= $west} { set left [expr {max($left, $lane_east)}] }
+        if {$lane_west >= $east} { set right [expr {min($right, $lane_west)}] }
+    }
+    return [list $left [expr {$floor - $::notch_band_depth}] $right $height]
+}
+
+# Pads every cell placed in the band ahead of a legalization, and returns
+# their count. The clock tree's buffers stay where the tree stage balanced
+# them. Padding goes to the placer's instance call, because the timer's
+# pattern matching misses names that hold escaped brackets.
+proc pad_notch_band {} {
+    lassign [lmap value [notch_band] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    set padded 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
+        set drives_clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set drives_clock 1
+            }
+        }
+        if {$drives_clock} continue
+        dpl::set_padding_inst $inst $::notch_band_padding $::notch_band_padding
+        incr padded
+    }
+    return $padded
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
