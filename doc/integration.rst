@@ -16,10 +16,9 @@ interface and behaviour, and are not repeated here.
 
 The design is not signed off. The lane's outline and pin groups in section
 2 come from run R16, and the placement of its four instances from the
-block's floorplan on that lane. The block's ports and the clock figures of
-section 3 come from run R07 (block, assembled from the smaller lane of run
-R05). The drop table and the known limitations (section 4) give the last
-runs: the lane of R16 and the block of R10. Every figure on a path through
+block's floorplan on that lane. The block's ports, clock figures and drops
+in section 3 and the known limitations in section 4 come from run R17, the
+block assembled from the lane of R16. Every figure on a path through
 a staging SRAM rests on the typical-only view of the SRAM and is an
 estimate.
 
@@ -247,30 +246,30 @@ outside the edge of the lane on its own layer.
 3.1 Ports by edge and layer
 ---------------------------
 
-The block of R07 is 214.866 × 368.010 um. Its notch at the centre of the
-north edge is 15.984 um wide, with its sides at x = 99.414 and 115.398 um
-and its floor at y = 348.030 um. Block pins take every other track of their
-layer, 0.096 um on M4 and M5 and 0.128 um on M6 and M7. The ports of R07 are
+The block of R17 is 222.966 × 384.210 um. Its notch at the centre of the
+north edge is 15.984 um wide, with its sides at x = 103.464 and 119.448 um
+and its floor at y = 364.230 um. Block pins take every other track of their
+layer, 0.096 um on M4 and M5 and 0.128 um on M6 and M7. The ports of R17 are
 given in the following table by edge.
 
 ===================== ========================================================= ==================== ========
 Edge                  Ports                                                     Span (um)            Layers
 ===================== ========================================================= ==================== ========
-west                  ``quad0_*``                                               y 225.28 to 320.66   M4, M6
-west                  ``quad2_*``                                               y 43.21 to 138.64    M4, M6
-east                  ``quad1_*``                                               y 225.28 to 320.66   M4, M6
-east                  ``quad3_*``                                               y 43.21 to 138.64    M4, M6
-notch, west side      ``mesh_cpl_*``, ``mesh_fill_credit``, 145 bits of         y 349.07 to 366.99   M4, M6
+west                  ``quad0_*``                                               y 222.11 to 352.14   M4, M6
+west                  ``quad2_*``                                               y 32.08 to 162.06    M4, M6
+east                  ``quad1_*``                                               y 222.11 to 352.14   M4, M6
+east                  ``quad3_*``                                               y 32.08 to 162.06    M4, M6
+notch, west side      ``mesh_cpl_*``, ``mesh_fill_credit``, 145 bits of         y 365.24 to 383.20   M4, M6
                       ``mesh_fill_data``
-notch floor           111 bits of ``mesh_fill_data``, ``mesh_fill_tag``,        x 100.43 to 114.35   M5, M7
+notch floor           111 bits of ``mesh_fill_data``, ``mesh_fill_tag``,        x 104.51 to 118.42   M5, M7
                       ``mesh_fill_valid``, ``mesh_mrd_credit``, 16 bits of
                       ``mesh_mrd_data``
-notch, east side      48 bits of ``mesh_mrd_data``, ``mesh_mrd_valid``,         y 349.07 to 366.99   M4, M6
+notch, east side      48 bits of ``mesh_mrd_data``, ``mesh_mrd_valid``,         y 365.26 to 383.20   M4, M6
                       ``mesh_req_*``
-south                 ``tag_*``                                                 x 96.97 to 106.32    M5, M7
-south                 ``clk``                                                   x 107.44             M5
-south                 ``rst_n``                                                 x 108.54             M5
-south                 ``scan_*``                                                x 110.03 to 120.68   M5, M7
+south                 ``tag_*``                                                 x 100.62 to 110.32   M5, M7
+south                 ``clk``                                                   x 111.47             M5
+south                 ``rst_n``                                                 x 112.62             M5
+south                 ``scan_*``                                                x 114.19 to 125.24   M5, M7
 ===================== ========================================================= ==================== ========
 
 The pins of each quadrant lie beside its lane.
@@ -305,24 +304,26 @@ M7 in equal hops of at most 95 um, to the centre of the four lane clock
 pins. There one buffer drives the north pair and one the south pair. The
 spine registers hang on a tree of their own, delayed at its root so that
 their mean arrival meets that of the lanes at FF (Bajada-PCE specification,
-section 5.1). The flat arrivals of R07 at SS, from the clock port driven by
+section 5.1). The flat arrivals of R17 at SS, from the clock port driven by
 ``BUFx2_ASAP7_75t_R``, are given in the following table.
 
 =========== ============= ============ ========== ==========
 Sinks       Earliest (ps) Latest (ps)  Mean (ps)  Skew (ps)
 =========== ============= ============ ========== ==========
-``u_lane0`` 414.1         470.6        439.5      56.6
-``u_lane1`` 413.9         470.5        439.3      56.6
-``u_lane2`` 412.9         469.4        438.3      56.6
-``u_lane3`` 414.9         471.5        440.3      56.6
-spine       422.6         496.4        464.6      73.8
-block       412.9         496.4                   83.5
+``u_lane0`` 401.1         481.0        440.0      79.9
+``u_lane1`` 400.8         480.7        439.7      79.9
+``u_lane2`` 382.3         462.2        421.3      79.9
+``u_lane3`` 382.1         461.9        421.0      79.9
+spine       433.5         486.2        459.9      52.7
+block       382.1         486.2                   **104.1**
 =========== ============= ============ ========== ==========
 
 The insertion delay of the block, from the port to its latest clock pin, is
-therefore 496.4 ps at SS. The mean register arrival of the spine is 340.6 ps
-at TT and 272.2 ps at FF (R07 sign-off). Every staging SRAM clock pin
-arrives 8.2 or 18.0 ps after the mean of its lane.
+therefore 486.2 ps at SS. The skew across the block misses its 100 ps limit
+at SS, because the south lanes arrive 19 ps before the north lanes; it is
+74.0 ps at TT and 64.1 ps at FF. The mean flop arrival of the spine is
+343.2 ps at TT and 277.7 ps at FF. The two staging SRAM clock pins of each
+lane arrive 13.3 ps before and 3.9 ps after the mean of its lane at SS.
 
 3.4 Reset
 ---------
@@ -423,16 +424,13 @@ points). The bumps must feed the straps at least as densely.
 The static drop of the two levels adds, so the limit of 2.5% per
 rail is shared out between them. The shares and the measured drops are
 given in the following table, at 0.7 V. Each staging SRAM is counted as
-4 mW, which is an estimate, and so is every drop figure. The top-level figures
-of R10 count each lane at the 19.95 mW of its own run; the top grid has
-been made denser since (M7 and M8 at twice the density, 2 um M9 straps),
-which no signed-off block holds yet.
+4 mW, which is an estimate, and so is every drop figure.
 
 ====== ============ ======================= ======================= =====
 Level  Share        ``VDD``                 ``VSS``                 Run
 ====== ============ ======================= ======================= =====
 lane   0.5%         0.26% (1.80 mV)         0.24% (1.65 mV)         R16
-top    2.0%         **2.11%** (14.74 mV)    1.59% (11.15 mV)        R10
+top    2.0%         1.19% (8.34 mV)         0.85% (5.94 mV)         R17
 ====== ============ ======================= ======================= =====
 
 4. Known limitations
@@ -454,17 +452,22 @@ lane hold         -2.2 ps at FF on 4 shift hops between         shift mode at FF
                   tracker entries                               lane; functional mode misses the same hops
                                                                 only because their scan data pins are timed
 lane clock slew   one clock pin at 62.2 ps against 60 ps at TT  none at the ports                             R16
-lane in block     the block of R10 holds the lane of R06        the block must be signed off on the lane of   R10
-                                                                R16, whose outline and pins differ
-block setup       -8.7 ps at SS on 5 endpoints inside the spine none at the ports                             R10
-block hold        -4.8 ps at FF on 43 endpoints (spine scan     the spine's miss arbiter can capture a lane's R10
-                  data pins and lane-to-spine memory-read       next memory-read value at FF
-                  inputs)
-block slew        36 scan-enable pins over 320 ps at SS, worst  shift mode's enable is slower than the kit's  R10
-                  789.6 ps                                      limit; the flow's fix is not in R10
-flat timing       setup -8.7 ps at SS, hold -13.0 and -13.3 ps  flat setup and hold across both levels are    R10
-                  at SS and FF                                  not closed
-block drop        2.11% on ``VDD`` against the top's 2.0%       the block takes 0.11% more than its share     R10
+block setup       -45.7 ps at SS on 19 fill-distributor outputs none at the ports                             R17
+                  to lanes 2 and 3, behind a chain of select
+                  buffers
+block hold        -17.8 ps at FF on 21 scan hops between the    scan shift at FF is not hold clean between    R17
+                  walker's descriptor slots, -3.1 ps at TT      those slots; functional mode misses them only
+                                                                because their scan data pins are timed
+block clock slew  10 clock pins at up to 69.2 ps against 60 ps  none at the ports                             R17
+                  at TT, fill-distributor input registers
+block routing     one router marker against the lane's          none; the merged layout passes the rule deck  R17
+                  abstract at the lane edge, on M2
+flat timing       functional setup -45.7 ps at SS and hold      flat setup and hold across both levels are    R17
+                  -17.8 ps at FF; shift-mode setup -1,129.8 ps  not closed; in shift mode ``scan_en`` must
+                  at SS on the scan enable to the lanes' clock  settle 1.13 ns longer than its 2.0 ns budget
+                  gates
+block skew        104.1 ps across the block at SS against       the lane-to-spine hops see up to 4.1 ps more  R17
+                  100 ps                                        skew than budgeted at SS
 budget reference  port budgets count from a reference register  each lane input pays about 23 ps of OCV at FF R06
                   that shares little of the capturing           (estimate) that the budgets do not show
                   register's clock path

@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 Each run that decided something is listed in the following table. Timing is
 setup at the slow corner with 5% OCV and 25 ps uncertainty; before the clock
@@ -35,12 +35,18 @@ R14    pce_lane   ECO              -23.6        -428.6       -25.8  0         0 
 R15    pce_lane   ECO              -20.3        -448.2       -20.8  0         0     (49.3%)            r15
 R16    pce_lane   sign-off         -11.9        -72.5        -2.2   0         0     (50.4%)            r16
 R16    pce        detailed route   +0.7 (GR)    0.0          +4.0   0         705   -                  r16
+R17    pce        sign-off         -45.7        -307.9       -17.8  0         1     (87.5%)            r17
+R17    flat       flat timing      -45.7        -302.3       -17.8  -         -     -                  r17
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
-for lanes. The block's TNS of R07 is the flow's own final report, the rest
+for lanes, and for the block of R17 with its lanes counted whole. The
+block's DRC count of R17 is the router's one marker against a lane's
+abstract; the rule deck on its merged layout passes. Its flat row is
+functional mode; shift mode misses setup by 1,129.8 ps on the scan
+enable. The block's TNS of R07 is the flow's own final report, the rest
 of its row sign-off's. The layout pictures are ``pce_lane_route.png`` (R16,
-M4 to M6) and ``pce_route.png`` (R10, M4 to M8), drawn from the GDS, and
+M4 to M6) and ``pce_route.png`` (R17, M4 to M8), drawn from the GDS, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by
 ``scripts/layout_png.py`` from the placed
 databases.

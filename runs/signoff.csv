@@ -1,13 +1,19 @@
 name,figure,value
-pce,cell_area_um2,4646.43
-pce,core_area_um2,78444.5
-pce,die_area_um2,79072.8
-pce,hold_slack_ns,-0.004689
+pce,bench_hit_lines_per_kcycle,500
+pce,bench_read_data_to_write_cycles,4
+pce,bench_tag_hit_to_read_cycles,5
+pce,cell_area_um2,4583.35
+pce,core_area_um2,85011.2
+pce,die_area_um2,85665.8
+pce,excepted_endpoints,160
+pce,exceptions,4
+pce,hold_slack_ns,-0.017804
 pce,period_ns,0.889
-pce,power_mw,10.8347
-pce,setup_slack_ns,-0.052304
+pce,power_mw,92.1261
+pce,setup_slack_ns,-0.045721
 pce,synth_cells,21653
-pce,wire_length_um,303495
+pce,timed_endpoints,37395
+pce,wire_length_um,380635
 pce_lane,bench_hit_lines_per_kcycle,500
 pce_lane,bench_read_data_to_write_cycles,4
 pce_lane,bench_tag_hit_to_read_cycles,5

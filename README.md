@@ -9,27 +9,29 @@ top-level logic and four mirrored instances of the hardened lane partition
 `pce_lane`, one for each data-array quadrant, with two 64 x 256 staging SRAMs
 in each lane.
 
-![Routed block of R10 with its four lanes of R06, M4 to M8](runs/pce_route.png)
+![Routed block of R17 with its four lanes of R16, M4 to M8](runs/pce_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and views
+The design is **not signed off**. Both levels are routed to GDS and views,
 and every check of `signoff run` has been run on each, with SIGNOFF FAIL at
 both. The lane's last whole run (R16) passes DRC, LVS, equivalence, the
 benches, coverage, mutants, IR drop, electrical, its skew and insertion
 limits and its die-area goal, and misses setup by 11.9 ps at SS (8
 spine-facing inputs), hold by 2.2 ps at FF (4 shift hops) and the TT
 clock-pin slew limit on one pin (62.2 ps against 60 ps). The block's last
-whole sign-off (R10, on the lane of R06) misses setup by 8.7 ps, hold by
-4.8 ps, slew on 36 scan-enable pins and its share of the VDD drop, and
-flat timing across both levels misses hold by 13 ps. The block has been
-rebuilt on the lane of R16 through its global route, without a sign-off
-yet (see Status).
+whole run (R17, on the lane of R16) passes DRC, LVS, equivalence, the
+benches, IR drop and electrical, and misses setup by 45.7 ps at SS, hold
+by 17.8 ps at FF, the TT clock-pin slew limit on 10 pins (69.2 ps) and
+routing on one router marker against the lane's abstract. Flat timing
+across both levels misses setup by 45.7 ps in functional mode and by
+1.13 ns in shift mode, on the scan enable, and hold by 17.8 ps. Release
+1.0 carries these misses (see Release).
 
 ## Targets and results
 
 The targets of the specification are given against the measured results in
 the following table. Lane figures come from the whole sign-off run of R16
-(commit 648e743) and block figures from the runs of R10 (commit 9e35bd2, on
-the lane of R06) unless the row names another run. Figures that rest on
+(commit 648e743) and block and flat figures from the runs of R17 (flow of
+commit dd6fe47, on the lane of R16) unless the row names another run. Figures that rest on
 the SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
@@ -42,20 +44,21 @@ the SRAM's typical-only view are estimates.
 | Setup, lane, SS, 5% OCV, extracted | 0 ps | **-11.9 ps** (8 endpoints) | R16 |
 | Hold, lane, func, SS / TT / FF | 0 ps | met / met / **-2.2 ps** (4 endpoints) | R16 |
 | Hold, lane, shift, SS / FF | 0 ps | met / **-2.2 ps** (4 endpoints) | R16 |
-| Setup and hold, block (lanes by their views) | 0 ps | **setup -8.7 ps** at SS, **hold -4.8 ps** at FF | R10 |
-| Flat timing across both levels | 0 ps | setup **-8.7 ps** at SS, hold **-13.0 / -13.3 ps** at SS / FF | R10 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block 496.4 ps, port to the latest pin (flat) | R16, R07 |
-| Skew | 80 ps in a partition, 100 ps across | lane 79.8 ps; spine 31.2 ps (placement parasitics); flat: 56.6 ps in each lane, 83.5 ps across | R16, R10, R07 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane **62.2 ps** (one pin) | R16 |
-| Hold buffers | under 8% of standard-cell area | lane 6.44%; block 7.09% at the tree, with the lane's hold buffers of R06 taken by name | R16, R10 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R16, R10 |
+| Setup and hold, block (lanes by their views) | 0 ps | **setup -45.7 ps** at SS (19 endpoints), **hold -17.8 ps** at FF (21) and **-3.1 ps** at TT (4) | R17 |
+| Flat timing across both levels | 0 ps | func: setup **-45.7 ps** at SS, hold **-17.3 / -17.8 ps** at SS / FF; shift: setup **-1,129.8 ps** at SS on the scan enable | R17 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block 486.2 ps, port to the latest pin (flat, SS) | R16, R17 |
+| Skew | 80 ps in a partition, 100 ps across | flat at SS: 79.9 ps in each lane, 52.7 ps in the spine, **104.1 ps** across | R17 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane **62.2 ps** (one pin); block **69.2 ps** (10 pins) | R16, R17 |
+| Hold buffers | under 8% of standard-cell area | lane 6.44%, spine 4.42%, whole block 6.09% | R16, R17 |
+| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R16, R17 |
 | Lane utilization | 52% | 50.4% routed | R16 |
-| Top channels | at most 12 um | 4.00 to 4.09 um | R07 |
-| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block **2.11%** on VDD | R16, R10 |
+| Top channels | at most 12 um | 4.00 to 4.07 um | R17 |
+| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.19% VDD, 0.85% VSS | R16, R17 |
 | Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); all 80 chains of the routed block shift through its ports | R02, R07 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
-| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 223.18 x 384.75 um, 85,869 um2 bounding box | R16, R10 |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R16, R17 |
+| Routing | clean | lane clean; block one router marker against the lane's abstract, rule deck on the merged layout clean | R16, R17 |
 
 ## Status
 
@@ -122,24 +125,36 @@ hold at SS, then hold at FF and TT, each followed by a clean route of about
 20 minutes, and it refuses a hold repair of more than 60 endpoints. The
 delay cells of every hold repair are dont-touch in its setup repair.
 
-**Block.** The block was rebuilt by make on the lane of R12 (flow of
-commit 6dc2569) with a denser top grid (M7 and M8 at twice the density,
-2 um M9 straps, for R10's 2.11% VDD drop), a shift-mode SDC that holds
-scan_en at the flops, 8 ps of hold margin for flat timing, and its spine
-chains regrouped by clock net within windows of 24 flops. Its global route
-had no overflow, but its detailed route did not converge: 901 markers were
-left after 29 iterations (about two hours), mostly shorts and end-of-line
-spacing on M2 to M5, where R10 routed clean (runs/r13_lane_select_copies.rst).
-The spine's 5,440 hold buffers at the tree and the M7 tracks that the
-denser grid takes were the first suspects.
+**Block (R12 and R16).** From commit 6dc2569 the top grid is denser (M7
+and M8 at twice the density, 2 um M9 straps, for R10's 2.11% VDD drop).
+The block rebuilt on the lane of R12 and on the lane of R16 had no
+global-route overflow, but neither finished its detailed route (901
+markers after 29 iterations, 705 after 15).
 
-The block was then rebuilt by make on the lane of R16 (commit 8f1a88f).
-Its spine took 2,774 hold buffers at the tree and 355 in the global route,
-and its global route had no overflow, with setup +0.7 ps at SS and hold
-+7.6 and +4.0 ps at SS and FF on global-route parasitics. Its detailed
-route fell from 14,482 markers to 705 over 15 iterations and was still
-falling when it was stopped (runs/r16_lane_tree_median.rst). The block has no sign-off on a lane after R06, so its
-figures in the table above are still those of R10.
+**Block (R17).** A marker report after each iteration placed all but 5 of
+2,253 markers in a band about 10 um deep under the notch floor, through
+which every mesh stop net and the north lanes' upper fill pins pass
+(1,014 nets cross it, against 675 in R10). Cells in that band now keep a
+free site on each side, and the spine column keeps M7 every 10.8 um while
+the lanes keep 5.4 um. The detailed route then fell from 12,437 markers to
+one in 42 iterations, an M2 spacing against the lane's abstract, which the
+new block ECO stage lists apart and the merged layout's rule deck does not
+show (runs/r17_block_notch_band.rst). The whole sign-off gives SIGNOFF FAIL
+with 23 checks passed, with these misses:
+
+* setup -45.7 ps at SS on the fill distributor's outputs to lanes 2 and 3,
+  whose read select placement built as a chain of four buffers;
+* hold -17.8 ps at FF on scan hops between the walker's descriptor slots,
+  which met hold by 3.6 ps on global-route parasitics;
+* clock-pin slew 69.2 ps at TT on 10 fill-distributor input registers,
+  which the band's padding moved after the tree was built;
+* routing, on the one marker against the lane's abstract;
+* levels, because the lane of R16 is not signed off.
+
+IR drop (1.19% VDD) and electrical now pass. Flat timing adds a shift-mode
+setup miss of 1.13 ns on the scan enable, which reaches the lanes' clock
+gates through a chain of 31 buffers, and the flat clock report reads 104.1
+ps of skew across the block at SS.
 
 ## Known weaknesses
 
@@ -150,15 +165,28 @@ figures in the table above are still those of R10.
   optimistic and lane outputs about 45 ps, against the routed block (R07),
   because ideal clocks carry neither the model's minimum clock path nor the
   clock OCV.
-- The block of R10 was signed off with a shift-mode SDC that held
-  `scan_en` at the port, where the timer stops the clock at every clock
-  gate, so its shift timing saw only the spine's free flops. The SDC now
-  holds the flops' SE pins, as the lane's does, but no signed-off block
-  has it yet. The block's functional false paths on the scan ports are
-  still full, and its flow repairs their hold in a session of its own.
-- The block of R10 was built before the fix in `flow/pce_cts.tcl` that
-  keeps the scan enable out of the shift-mode hold repair, which put delay
-  cells on the enable tree (36 pins over the slew limit).
+- The block's functional false paths on the scan ports are full, and its
+  flow repairs their hold in a session of its own.
+- The band's padding in the block is applied after the tree is built and
+  moves the flops in the band away from their leaf buffers (R17: 10 clock
+  pins over the slew limit at TT). Clock sinks must be left out of it.
+- The block's tree stage leaves two buffers whose outputs have no load
+  (`clkbuf_4_10__f_clk`, `clkbuf_4_11__f_clk`). They serve no function, and
+  every flat session flags their nets as unannotated, which fails the flat
+  checks and the hand-off's clock-arrival step although the arrivals are
+  written.
+- The block's scan enable reaches the lanes through a chain of 31 BUFx24
+  that placement's repair built, 3.3 ns in all, so the shift-mode budget of
+  the scan enable is missed by 1.13 ns in flat timing (R17). Sign-off's
+  shift mode holds the enable constant and does not see it.
+- A router marker between a top-level wire and a lane's abstract on a
+  layer without lane pins is listed apart by the block's ECO stage and not
+  mended, because the abstract's obstruction reaches the lane edge while
+  the lane's metal stays 0.54 um inside it. Sign-off's routing check counts
+  it.
+- The global route's second pass after its repairs detoured single nets in
+  the band under the notch by about 100 um in two of three R17 attempts
+  (setup -1.04 ns), and the route stage stopped at its own check.
 - The global route's hold repair runs with the clock derates at 1.0 and
   reconvergence pessimism removal off (it stalls the repair), so margins
   stand in for the clock paths' OCV. A shift hop between two clock gates'
@@ -169,7 +197,8 @@ figures in the table above are still those of R10.
   the spine-facing inputs did not have at SS in R16.
 - Placement's design repair builds high-fan-out select nets as chains of
   weak buffers, since neither Liberty nor the SDC limits fan-out (R12). The
-  SRAM data selects are now copied in the RTL; other nets are not limited.
+  SRAM data selects are now copied in the RTL; other nets are not limited,
+  and the block's fill-buffer read select misses setup this way in R17.
 - The lane tree is sized on placement parasitics. Its spine-facing input
   registers hang from buffer branches while most registers sit behind
   clock gates, so they are 26 ps ahead of the mean at SS but only 10.5 ps
@@ -209,9 +238,13 @@ databases as they stand. Every file is copied from the stage that made it,
 except the shift-mode views and SDCs, which `flow/handoff_views.tcl` writes
 in one session per corner. The block's lane is compared by content with the
 list that the block's final stage writes, and the hand-off stops if they
-differ. No hand-off of the final layouts has been built yet. The first,
-from the block of R07 and the lane of R05, gave the clock arrivals in
-`runs/clock_arrivals.rst`. The files are given in the following table.
+differ. The hand-off of R17 (the block of R17 and the lane of R16) was
+collected by `make handoff-views` from the databases of those runs. Every
+view was written, and the clock-arrival step wrote all three arrival files
+but ended in failure, because every flat session flags the two tree buffers
+of the block without a load (see Known weaknesses) and the skew across the
+block is 104.1 ps at SS. Its summary is `runs/clock_arrivals.rst`. The
+files are given in the following table.
 
 | File | Use |
 |---|---|
@@ -229,8 +262,29 @@ from the block of R07 and the lane of R05, gave the clock arrivals in
 | `clock_arrivals_{SS,TT,FF}.tsv` | clock arrival at every flop and SRAM clock pin of the four lanes and the spine |
 
 The partition abstract, its budgets and the integration notes are in
-`doc/integration.rst`. Release 1.0 has not been made: it waits for the
-final layouts of both levels.
+`doc/integration.rst`.
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`, whose figures are those of the
+table above: the lane of R16 and the block of R17. It is **not signed
+off**. `signoff run --release` was run on both levels on this commit's
+files and databases, and gives SIGNOFF FAIL on each:
+
+| Level | Result of `--release` | Open |
+|---|---|---|
+| `pce_lane` | SIGNOFF FAIL, 27 checks passed | slack, clocks |
+| `pce` | see below | slack, clocks, routing, levels |
+
+Lane setup and hold have had six attempts (R09, R11, R12, R14, R15, R16)
+and block setup and hold three (R07, R10, R17), and flat timing three
+(R07, R10, R17); they stay open with their best figures. The block's clock
+slew, its routing marker, the skew across the block and the scan-enable
+chain in shift mode were first seen in R17, and their causes are known
+(see Known weaknesses); they are released as open items without three
+attempts. `make signoff` from a clean clone, which rebuilds both levels
+(several hours), has not been run for this release, so the figures rest on
+the incremental builds named in each run record.
 
 ## RTL freeze
 
@@ -289,4 +343,4 @@ where each must fail.
 
 Other targets: `make bench`, `make model`, `make xcheck`, `make place-lane`,
 `make place-pce`, `make pce_lane-views-final` (lane to GDS and views),
-`make pce-final` and `make pce-views-final` (block to GDS and views).
+`make pce-eco`, `make pce-final` and `make pce-views-final` (block to its ECO, GDS and views).
