@@ -745,9 +745,10 @@ Pins                               Edge                                     Laye
 ================================== ======================================== ==========
 ``quad0_*``, ``quad2_*``           west, beside lane 0 and lane 2           M4, M6
 ``quad1_*``, ``quad3_*``           east, beside lane 1 and lane 3           M4, M6
-``mesh_req_*``                     notch, west side                         M4, M6
-``mesh_mrd_*``, ``mesh_cpl_*``     notch, east side                         M4, M6
-``mesh_fill_*``                    notch, floor                             M5, M7
+``mesh_cpl_*``, ``mesh_fill_*``    notch, west side and floor               M4, M6 (side),
+                                                                            M5, M7 (floor)
+``mesh_req_*``, ``mesh_mrd_*``     notch, east side and floor               M4, M6 (side),
+                                                                            M5, M7 (floor)
 ``tag_*``, ``rst_n``, ``scan_*``   south, within the spine column           M5, M7
 ``clk``                            south, centre (x = 102 um)               M7
 ================================== ======================================== ==========
@@ -766,6 +767,13 @@ lane       M1 to M6         M1 and M2 rails, M5 straps 2.7 um apart and M6 strap
 block      up to M7         M7, M8 and M9 straps, fed at points on the M9 straps on
                             a 40 um grid for each rail
 ========== ================ ========================================================
+
+Over the spine column the block's M7 straps are half as dense as over the
+lanes and channels (a pair every 10.8 um against 5.4 um). Every mesh stop
+net and the north lanes' upper fill pins pass down the spine through the
+band under the notch floor, where the denser straps left the detailed
+route unfinished (run R17). For the same reason the cells in the 16 um
+band under the notch floor are placed with a free site on each side.
 
 The feed points stand in for the chip's bump array. Static drops of the two
 levels add, so the limit of 2.5% per rail is shared out as given in the

@@ -40,7 +40,7 @@ the SRAM's typical-only view are estimates.
 | Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R03 |
 | Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R03 |
 | Lane size | about 26,000 cells (planned 25,628) | 25,638 synthesized, 35,001 placed and routed | R16 |
-| Spine size | about 16,000 cells (planned 21,700) | 21,657 synthesized | R07 |
+| Spine size | about 16,000 cells (planned 21,700) | 21,653 synthesized, 31,729 placed and routed | R17 |
 | Setup, lane, SS, 5% OCV, extracted | 0 ps | **-11.9 ps** (8 endpoints) | R16 |
 | Hold, lane, func, SS / TT / FF | 0 ps | met / met / **-2.2 ps** (4 endpoints) | R16 |
 | Hold, lane, shift, SS / FF | 0 ps | met / **-2.2 ps** (4 endpoints) | R16 |
@@ -54,7 +54,7 @@ the SRAM's typical-only view are estimates.
 | Lane utilization | 52% | 50.4% routed | R16 |
 | Top channels | at most 12 um | 4.00 to 4.07 um | R17 |
 | Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.19% VDD, 0.85% VSS | R16, R17 |
-| Scan chains | at most 500 flops, every chain shifts | 432 (lane), 396 (spine); all 80 chains of the routed block shift through its ports | R02, R07 |
+| Scan chains | at most 500 flops, every chain shifts | 432 in a lane (434 as traced through the block's ports), 396 in the spine; all 80 chains of the routed block shift | R02, R17 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
 | Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R16, R17 |
