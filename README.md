@@ -269,16 +269,21 @@ The partition abstract, its budgets and the integration notes are in
 Release 1.0 is the commit tagged `v1.0`, whose figures are those of the
 table above: the lane of R16 and the block of R17. It is **not signed
 off**. `signoff run --release` was run on both levels on this commit's
-files and databases, and gives SIGNOFF FAIL on each:
+files and databases (`build/signoff/pce_lane.release`,
+`build/signoff/pce.release`), and gives SIGNOFF FAIL on each, on the open
+items of `signoff/pending` alone:
 
 | Level | Result of `--release` | Open |
 |---|---|---|
 | `pce_lane` | SIGNOFF FAIL, 27 checks passed | slack, clocks |
-| `pce` | see below | slack, clocks, routing, levels |
+| `pce` | SIGNOFF FAIL, 26 checks passed | slack, clocks, routing, levels |
 
-Lane setup and hold have had six attempts (R09, R11, R12, R14, R15, R16)
-and block setup and hold three (R07, R10, R17), and flat timing three
-(R07, R10, R17); they stay open with their best figures. The block's clock
+Lane setup and hold have had six attempts (R09, R11, R12, R14, R15, R16),
+block setup and hold three (R07, R10, R17) and flat timing three (R07, R10,
+R17); they stay open. The lane's best figures are R16's. The block's best
+timing was R10's (setup -8.7 ps, hold -4.8 ps, flat hold -13.3 ps), but on
+the lane of R06, so the release goes out from R17, the only block routed on
+the released lane. The block's clock
 slew, its routing marker, the skew across the block and the scan-enable
 chain in shift mode were first seen in R17, and their causes are known
 (see Known weaknesses); they are released as open items without three
