@@ -579,6 +579,27 @@ if {$step eq "tree"} {
         $last swapMaster [$db findMaster [lindex $best 1]]
     }
 
+    # Moving sinks between the tree builder's nets can leave a tree buffer
+    # without a load (R17: clkbuf_4_10__f_clk and clkbuf_4_11__f_clk). It
+    # serves no function and has no parasitics in flat timing, so it goes
+    # with its net, and so does a driver that this leaves without a load.
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set net [$iterm getNet]
+                if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+                puts "tree buffer without a load removed: [$inst getName]"
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                break
+            }
+        }
+    }
+
     detailed_placement
     check_placement -verbose
     estimate_parasitics -placement

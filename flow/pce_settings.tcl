@@ -85,8 +85,9 @@ proc notch_band {} {
 }
 
 # Pads every cell placed in the band ahead of a legalization, and returns
-# their count. The clock tree's buffers stay where the tree stage balanced
-# them. Padding goes to the placer's instance call, because the timer's
+# their count. The clock tree's buffers and its sinks stay where the tree
+# stage balanced them: moved away from their leaf buffers, ten flops of
+# R17 broke the clock slew limit at TT. Padding goes to the placer's instance call, because the timer's
 # pattern matching misses names that hold escaped brackets.
 proc pad_notch_band {} {
     lassign [lmap value [notch_band] {ord::microns_to_dbu $value}] x0 y0 x1 y1
@@ -95,13 +96,11 @@ proc pad_notch_band {} {
         if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
         lassign [$inst getLocation] x y
         if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
-        set drives_clock 0
+        set on_clock 0
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                set drives_clock 1
-            }
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set on_clock 1 }
         }
-        if {$drives_clock} continue
+        if {$on_clock} continue
         dpl::set_padding_inst $inst $::notch_band_padding $::notch_band_padding
         incr padded
     }

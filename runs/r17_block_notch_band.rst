@@ -150,3 +150,34 @@ also reports two clock drivers without parasitics: ``clkbuf_4_10__f_clk``
 and ``clkbuf_4_11__f_clk``, two buffers of the block's tree whose output
 nets have no load. They fail each session's annotation check, and they
 are cells that serve no function, left by the tree stage.
+
+5. Changes after the release
+============================
+
+Two causes found above were taken into the flow after release 1.0 (whose
+databases predate them), and the block was built again from its floorplan
+through the global route to judge them there (6 threads). Its detailed
+route was not run.
+
+* The band's padding now leaves out every cell on a clock net, the tree's
+  sinks as well as its buffers: 1,496 cells were padded, against 2,020.
+* The tree stage removes a tree buffer whose output has no load, with its
+  net: ``clkbuf_4_10__f_clk`` and ``clkbuf_4_11__f_clk``.
+
+The figures at the tree and the global route are given in the following
+table.
+
+================================== ================ ================
+Figure                             R17              after the change
+================================== ================ ================
+tree, setup at SS                  -32.7 ps         -32.5 ps
+tree, spine skew at SS             37.1 ps          34.5 ps
+tree, block skew at SS             81.0 ps          79.3 ps
+global route, overflow             0                0
+global route, setup at SS          +25.1 ps         +7.0 ps
+global route, hold at SS / FF      +1.6 / +3.6 ps   +8.4 / +3.2 ps
+================================== ================ ================
+
+The tree figures are on placement parasitics. Neither the clock-pin slew
+nor the flat sessions' annotation can be judged before the detailed
+route.

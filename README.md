@@ -167,14 +167,16 @@ ps of skew across the block at SS.
   clock OCV.
 - The block's functional false paths on the scan ports are full, and its
   flow repairs their hold in a session of its own.
-- The band's padding in the block is applied after the tree is built and
-  moves the flops in the band away from their leaf buffers (R17: 10 clock
-  pins over the slew limit at TT). Clock sinks must be left out of it.
-- The block's tree stage leaves two buffers whose outputs have no load
-  (`clkbuf_4_10__f_clk`, `clkbuf_4_11__f_clk`). They serve no function, and
-  every flat session flags their nets as unannotated, which fails the flat
-  checks and the hand-off's clock-arrival step although the arrivals are
-  written.
+- In the released block the band's padding, applied after the tree was
+  built, moved the flops in the band away from their leaf buffers (R17: 10
+  clock pins over the slew limit at TT), and the tree stage left two
+  buffers whose outputs have no load (`clkbuf_4_10__f_clk`,
+  `clkbuf_4_11__f_clk`). These serve no function, and every flat session
+  flags their nets as unannotated, which fails the flat checks and the
+  hand-off's clock-arrival step although the arrivals are written. The
+  flow after release 1.0 leaves clock sinks out of the padding and removes
+  such buffers; it has been run through the global route only
+  (runs/r17_block_notch_band.rst, section 5).
 - The block's scan enable reaches the lanes through a chain of 31 BUFx24
   that placement's repair built, 3.3 ns in all, so the shift-mode budget of
   the scan enable is missed by 1.13 ns in flat timing (R17). Sign-off's
