@@ -234,7 +234,6 @@ module pce_fill_dist (
     // read mux fall in different cycles. A released entry can be written
     // again at the end of the read cycle at the earliest, after it is read.
     reg  [3:0]   send_q;
-    reg  [2:0]   read_index_q;
 
     always @(posedge clk) begin
         if (reset)
@@ -243,12 +242,31 @@ module pce_fill_dist (
             send_q <= send;
     end
 
-    always @(posedge clk) begin
-        read_index_q <= read_index;
-    end
+    // Eight copies of the registered read index, one for each 32-bit slice
+    // of the read data, because a single index to all 264 multiplexers
+    // became a chain of placement buffers that missed setup at the far
+    // lanes' output registers. The keep attribute stops synthesis from
+    // merging the copies.
+    wire [255:0] read_data;
+    wire [7:0]   read_meta;
 
-    wire [255:0] read_data = buffer_data[256*read_index_q +: 256];
-    wire [7:0]   read_meta = buffer_meta[8*read_index_q +: 8];
+    genvar slice;
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : g_read
+            reg [2:0] index_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                index_q <= read_index;
+            end
+
+            assign read_data[32*slice +: 32] = buffer_data[256*index_q + 32*slice +: 32];
+
+            if (slice == 0) begin : g_meta
+                assign read_meta = buffer_meta[8*index_q +: 8];
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Lane output registers
