@@ -277,7 +277,7 @@ if {$step eq "tree"} {
 
     # Drives each group of the loads from a new buffer at its centre, which
     # itself loads net. Returns the new buffers' inputs as points.
-    proc add_buffers {net points limit master prefix} {
+    proc add_buffers {net points limit master prefix {type CLOCK}} {
         set block [ord::get_db_block]
         set inputs {}
         foreach group [split_groups $points $limit] {
@@ -285,8 +285,8 @@ if {$step eq "tree"} {
             set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]))}]
             set name ${prefix}_[incr ::clock_buffer_count]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-            set output [odb::dbNet_create $block ${name}_clk]
-            $output setSigType CLOCK
+            set output [odb::dbNet_create $block ${name}_[expr {$type eq "CLOCK" ? "clk" : "net"}]]
+            $output setSigType $type
             foreach point $group { [lindex $point 0] connect $output }
             [$buffer findITerm Y] connect $output
             [$buffer findITerm A] connect $net
@@ -330,6 +330,56 @@ if {$step eq "tree"} {
     set free_leaves [add_buffers $clock_net $free_flops $leaf_flops $leaf_master clkleaf]
     add_buffers $clock_net $free_leaves $branch_leaves $branch_master clkbranch
     puts "spine: clock gates [llength $clock_gates], free flops [llength $free_flops], leaf and branch buffers $clock_buffer_count"
+
+    # ------------------------------------------------------------------------
+    # Scan enable tree
+    # ------------------------------------------------------------------------
+
+    # Placement's repair buffers the enable only where the functional mode's
+    # case analysis is lifted, and it strung 31 BUFx24 up the spine, one
+    # behind the other (R17: 3.3 ns to a lane's clock gate in flat shift
+    # timing). The string is taken out here and the enable's 5,000 or so
+    # pins get a tree of clustered buffers below the port buffer.
+    proc scan_enable_loads {net buffers_name} {
+        upvar $buffers_name buffers
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                set loads [concat $loads [scan_enable_loads [[$inst findITerm Y] getNet] buffers]]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        return $loads
+    }
+
+    set port_buffers {}
+    foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend port_buffers [$iterm getInst] }
+    }
+    if {[llength $port_buffers] != 1 || ![string match BUF* [[[lindex $port_buffers 0] getMaster] getName]]} {
+        error "scan_en drives [llength $port_buffers] cells, not one port buffer"
+    }
+    set scan_root [[[lindex $port_buffers 0] findITerm Y] getNet]
+    set scan_string {}
+    set scan_loads [scan_enable_loads $scan_root scan_string]
+    foreach buffer $scan_string {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    foreach iterm $scan_loads { $iterm connect $scan_root }
+
+    set scan_points [lmap iterm $scan_loads { list $iterm {*}[centre $iterm] }]
+    set scan_points [add_buffers $scan_root $scan_points 24 BUFx4f_ASAP7_75t_R scan_enable SIGNAL]
+    foreach master {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
+        if {[llength $scan_points] <= 4} break
+        set scan_points [add_buffers $scan_root $scan_points 6 $master scan_enable SIGNAL]
+    }
+    puts "scan enable: [llength $scan_string] buffers removed, [llength $scan_loads] loads under a tree of clustered buffers, [llength $scan_points] on the port buffer"
     detailed_placement
 
     # ------------------------------------------------------------------------
@@ -491,7 +541,10 @@ if {$step eq "tree"} {
 
     # The four pins lie about a common centre. The trunk runs straight from
     # the port to it in equal hops, and its last buffer drives a north and a
-    # south buffer, each centred between its two pins.
+    # south buffer, each centred between its two pins. Each side has a
+    # buffer half way, because the north's single 95 um hop was routed
+    # 20 ps slower than the south's at SS (R17), and half the length takes
+    # most of the wire's delay, and of its spread, away.
     set pins_x [lmap pin $lane_pins {lindex [centre $pin] 0}]
     set pins_y [lmap pin $lane_pins {lindex [centre $pin] 1}]
     set centre_x [expr {[tcl::mathop::+ {*}$pins_x] / double([llength $pins_x])}]
@@ -517,7 +570,8 @@ if {$step eq "tree"} {
             if {$above == ($side eq "north")} { lappend group $pin }
         }
         set side_y [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex [centre $pin] 1}]] / double([llength $group])}]
-        set branch [add_clock_buffer clock_$side $trunk_master $trunk_end $centre_x $side_y]
+        set middle [add_clock_buffer clock_${side}_middle $trunk_master $trunk_end $centre_x [expr {($centre_y + $side_y) / 2}]]
+        set branch [add_clock_buffer clock_$side $trunk_master $middle $centre_x $side_y]
         foreach pin $group { $pin connect $branch }
         puts "clock_$side drives [join [lmap pin $group {[$pin getInst] getName}] { and }]"
     }
