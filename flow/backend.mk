@@ -36,7 +36,7 @@ endef
 backend_openroad = LEVEL=pce_lane BUILD_DIR=$(BACKEND_DIR) FLOW_HOME=$(BACKEND_FLOW_HOME) \
     openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS) $(1)
 
-.PHONY: pce_lane-cts pce_lane-route pce_lane-eco pce_lane-final pce_lane-views-final \
+.PHONY: pce_lane-cts pce_lane-route pce_lane-eco pce_lane-swap pce_lane-final pce_lane-views-final \
         pce_lane-clock-report pce_lane-cell-shares pce_lane-own-checks \
         pce_lane-own-checks-fail pce_lane-signoff
 
@@ -82,9 +82,27 @@ pce_lane-eco: pce_lane-route
 	    $(call eco_openroad,TT,5_eco,$(ECO_REPAIR)) && \
 	    $(call eco_openroad,SS,5_eco,0))
 
-pce_lane-final: pce_lane-eco
+# Threshold swaps between RVT and LVT twins, which share outlines and pins,
+# mend the last few endpoints without touching a wire. A flop far from its
+# clock leaf first gets a leaf of its own, with only its three nets routed
+# again. Each corner is judged in a session of its own, SS, FF and TT
+# twice, since a swap for hold at FF can cost setup at SS. The thread
+# count is pinned, because the router's result depends on it.
+SWAP_THREADS := 6
+swap_openroad = LEVEL=pce_lane BUILD_DIR=$(BACKEND_DIR) FLOW_HOME=$(BACKEND_FLOW_HOME) SWAP_STEP=$(1) SWAP_CORNER=$(2) \
+    openroad -no_init -no_splash -exit -threads $(SWAP_THREADS) flow/vt_swap.tcl
+
+pce_lane-swap: pce_lane-eco
+	$(call backend_stage,swap,$(BACKEND_DIR)/5_swap.odb,\
+	    $(BACKEND_DIR)/5_eco.odb flow/vt_swap.tcl $(BACKEND_COMMON),\
+	    $(call swap_openroad,clock,TT) && $(call swap_openroad,extract,SS) && $(call swap_openroad,start,SS) && \
+	    $(call swap_openroad,repair,SS) && $(call swap_openroad,repair,FF) && $(call swap_openroad,repair,TT) && \
+	    $(call swap_openroad,repair,SS) && $(call swap_openroad,repair,FF) && $(call swap_openroad,repair,TT) && \
+	    $(call swap_openroad,write,SS))
+
+pce_lane-final: pce_lane-swap
 	$(call backend_stage,final,$(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds,\
-	    $(BACKEND_DIR)/5_eco.odb flow/finish.tcl $(BACKEND_COMMON),\
+	    $(BACKEND_DIR)/5_swap.odb $(BACKEND_DIR)/reports/5_swap_drc.rpt flow/finish.tcl $(BACKEND_COMMON),\
 	    $(call backend_openroad,flow/finish.tcl))
 
 # Each corner in its own session.
