@@ -145,7 +145,9 @@ of that lane (2 at reset). One beat leaves the buffer a cycle, through one
 shared read port, for a ready lane chosen in round-robin order. The grant and
 the beat's buffer index are registered, and the beat is read into the lane's
 output registers in the next cycle, so the arbiter and the wide read select
-fall in different cycles. A released buffer entry is written again at the end
+fall in different cycles. The registered index is held in eight copies, one
+for each 32-bit slice of the read data, so that no single index drives all
+264 read multiplexers. A released buffer entry is written again at the end
 of that read cycle at the earliest, so it is read before it is overwritten. Beats arrive at
 most one a cycle, so one leaving a cycle keeps up. A mesh fill credit is
 returned in the cycle after each beat leaves, and the 8 initial credits are

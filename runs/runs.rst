@@ -37,6 +37,7 @@ R16    pce_lane   sign-off         -11.9        -72.5        -2.2   0         0 
 R16    pce        detailed route   +0.7 (GR)    0.0          +4.0   0         705   -                  r16
 R17    pce        sign-off         -45.7        -307.9       -17.8  0         1     (87.5%)            r17
 R17    flat       flat timing      -45.7        -302.3       -17.8  -         -     -                  r17
+R18    pce_lane   sign-off         +2.0         0.0          +0.6   0         0     (50.4%)            r18
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
