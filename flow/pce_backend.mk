@@ -42,7 +42,7 @@ endef
 pce_openroad = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) \
     openroad -no_init -no_splash -exit -threads $(PCE_THREADS) $(1)
 
-.PHONY: pce-cts pce-route pce-eco pce-final pce-views-final
+.PHONY: pce-cts pce-route pce-eco pce-swap pce-final pce-views-final
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -69,9 +69,22 @@ pce-eco: pce-route
 	    $(PCE_DIR)/5_route.odb $(PCE_DIR)/reports/5_route_drc.rpt flow/pce_eco.tcl $(PCE_COMMON),\
 	    $(call pce_openroad,flow/pce_eco.tcl))
 
-pce-final: pce-eco
+# The last few endpoints are mended by RVT and LVT swaps on the routed
+# wires, one corner a session, as in the lane's swap stage.
+pce_swap = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) SWAP_FROM=5_eco SWAP_SLVT=1 SWAP_STEP=$(1) SWAP_CORNER=$(2) \
+    openroad -no_init -no_splash -exit -threads $(PCE_THREADS) flow/vt_swap.tcl
+
+pce-swap: pce-eco
+	$(call pce_stage,swap,$(PCE_DIR)/5_swap.odb,\
+	    $(PCE_DIR)/5_eco.odb flow/vt_swap.tcl $(PCE_COMMON),\
+	    $(call pce_swap,extract,SS) && $(call pce_swap,start,SS) && \
+	    $(call pce_swap,repair,SS) && $(call pce_swap,repair,FF) && $(call pce_swap,repair,TT) && \
+	    $(call pce_swap,repair,SS) && $(call pce_swap,repair,FF) && $(call pce_swap,repair,TT) && \
+	    $(call pce_swap,write,SS))
+
+pce-final: pce-swap
 	$(call pce_stage,final,$(PCE_DIR)/6_final.odb $(PCE_DIR)/6_final.gds $(PCE_DIR)/6_final.v $(PCE_DIR)/6_final.spef,\
-	    $(PCE_DIR)/5_eco.odb $(PCE_DIR)/reports/5_eco_drc.rpt flow/pce_finish.tcl $(LANE_GDS) $(PCE_COMMON),\
+	    $(PCE_DIR)/5_swap.odb $(PCE_DIR)/reports/5_eco_drc.rpt flow/pce_finish.tcl $(LANE_GDS) $(PCE_COMMON),\
 	    $(call pce_openroad,flow/pce_finish.tcl))
 
 # Each corner in its own session.

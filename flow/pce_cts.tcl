@@ -338,8 +338,9 @@ if {$step eq "tree"} {
     # Placement's repair buffers the enable only where the functional mode's
     # case analysis is lifted, and it strung 31 BUFx24 up the spine, one
     # behind the other (R17: 3.3 ns to a lane's clock gate in flat shift
-    # timing). The string is taken out here and the enable's 5,000 or so
-    # pins get a tree of clustered buffers below the port buffer.
+    # timing). The string is taken out here and the enable's 6,400 or so
+    # pins get a tree of clustered buffers, down to one root buffer on the
+    # port buffer.
     proc scan_enable_loads {net buffers_name} {
         upvar $buffers_name buffers
         set loads {}
@@ -375,11 +376,19 @@ if {$step eq "tree"} {
 
     set scan_points [lmap iterm $scan_loads { list $iterm {*}[centre $iterm] }]
     set scan_points [add_buffers $scan_root $scan_points 24 BUFx4f_ASAP7_75t_R scan_enable SIGNAL]
-    foreach master {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R} {
-        if {[llength $scan_points] <= 4} break
-        set scan_points [add_buffers $scan_root $scan_points 6 $master scan_enable SIGNAL]
+    set scan_points [add_buffers $scan_root $scan_points 6 BUFx12f_ASAP7_75t_R scan_enable SIGNAL]
+    while {[llength $scan_points] > 1} {
+        set scan_points [add_buffers $scan_root $scan_points 6 BUFx16f_ASAP7_75t_R scan_enable SIGNAL]
     }
-    puts "scan enable: [llength $scan_string] buffers removed, [llength $scan_loads] loads under a tree of clustered buffers, [llength $scan_points] on the port buffer"
+    puts "scan enable: [llength $scan_string] buffers removed, [llength $scan_loads] loads under a tree of clustered buffers"
+
+    # The functional mode holds the enable constant, so no later repair
+    # looks at its nets. Their slew is repaired here with the case lifted
+    # (R20: eight top buffers on the port buffer read 1.13 ns of slew).
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -placement
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
     detailed_placement
 
     # ------------------------------------------------------------------------

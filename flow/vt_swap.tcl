@@ -1,6 +1,6 @@
 # ============================================================================
 # vt_swap.tcl
-# Threshold swaps on the routed lane, wires untouched
+# Threshold swaps on a routed level, wires untouched
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -11,6 +11,7 @@ source [file dirname [info script]]/common.tcl
 # collect in one list that every later session applies first.
 set corner $::env(SWAP_CORNER)
 set step   $::env(SWAP_STEP)
+set start  [expr {[info exists ::env(SWAP_FROM)] ? $::env(SWAP_FROM) : "5_swap_clock"}]
 set spef   $build_dir/reports/5_swap.spef
 set list   $build_dir/reports/5_swap.txt
 set log    $build_dir/reports/5_swap.rpt
@@ -112,7 +113,7 @@ if {$step eq "clock"} {
 # session of its own whose database is never written. The kit's extraction
 # rules have one corner, and every session reads the same parasitics.
 if {$step eq "extract"} {
-    read_db $build_dir/5_swap_clock.odb
+    read_db $build_dir/$start.odb
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $spef
     exit
@@ -122,17 +123,26 @@ if {$step eq "extract"} {
 # Load, one corner, swaps so far
 # ----------------------------------------------------------------------------
 
-read_db $build_dir/5_swap_clock.odb
+read_db $build_dir/$start.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
+
+# With SWAP_SLVT=1 a cell that is LVT already can move on to SLVT. The
+# block uses it, since no cell of its own is SLVT (the specification allows
+# 32%), and the lane's list was made without it.
+set slvt [expr {[info exists ::env(SWAP_SLVT)] && $::env(SWAP_SLVT)}]
+if {$slvt && [$db findMaster BUFx2_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 
 proc twin {master flavour} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavour" name
     return $name
 }
 
+# A macro, such as a lane or an SRAM, has no flavour.
 proc flavour {master} {
-    regexp {_ASAP7_75t_(R|L|SL)$} $master -> tag
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> tag]} { return "" }
     return $tag
 }
 
@@ -195,9 +205,12 @@ summary before
 # ----------------------------------------------------------------------------
 
 # Cells on the path of one endpoint that can move one step in the wanted
-# direction (faster: RVT to LVT, slower: LVT to RVT) and have not moved the
-# other way before. The path's ports are skipped, and so is its capturing
-# register when setup is mended, since every register is LVT already.
+# direction (faster: RVT to LVT, and LVT to SLVT where allowed; slower: the
+# other way) and have not moved the other way before. The path's ports are
+# skipped, and so is its capturing register when setup is mended.
+set faster_step [dict create R L L [expr {$slvt ? "SL" : ""}] SL ""]
+set slower_step [dict create R "" L R SL L]
+
 proc candidates {path_end faster} {
     set found {}
     set capture [sta::sta_to_db_inst [[$path_end pin] instance]]
@@ -208,7 +221,8 @@ proc candidates {path_end faster} {
         set name [$inst getName]
         if {[lsearch -exact $found $inst] >= 0} continue
         set master [[$inst getMaster] getName]
-        set next [expr {$faster ? ([flavour $master] eq "R" ? "L" : "") : ([flavour $master] eq "L" ? "R" : "")}]
+        if {[flavour $master] eq ""} continue
+        set next [dict get [expr {$faster ? $::faster_step : $::slower_step}] [flavour $master]]
         if {$next eq "" || [$::db findMaster [twin $master $next]] eq "NULL"} continue
         if {[dict exists $::swaps $name] && [lindex [dict get $::swaps $name] 1] ne ($faster ? "faster" : "slower")} continue
         lappend found $inst
@@ -258,7 +272,7 @@ proc mend {min_max margin faster} {
         set direction [expr {$faster ? "faster" : "slower"}]
         foreach inst [candidates $end $faster] {
             set master [[$inst getMaster] getName]
-            set trial [twin $master [expr {$faster ? "L" : "R"}]]
+            set trial [twin $master [dict get [expr {$faster ? $::faster_step : $::slower_step}] [flavour $master]]]
             replace_cell [$inst getName] [get_lib_cells */$trial]
             set slack [endpoint_slack $pin $min_max]
             replace_cell [$inst getName] [get_lib_cells */$master]
@@ -316,7 +330,7 @@ proc clock_pin_slews {} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(SDF|DFF)} $master]} {
             set pin [get_pins [$inst getName]/CLK]
-        } elseif {$master eq $::sram_master} {
+        } elseif {[info exists ::sram_master] && $master eq $::sram_master} {
             set pin [get_pins [$inst getName]/clk]
         } else {
             continue
