@@ -208,6 +208,15 @@ summary before
 # direction (faster: RVT to LVT, and LVT to SLVT where allowed; slower: the
 # other way) and have not moved the other way before. The path's ports are
 # skipped, and so is its capturing register when setup is mended.
+# A buffer or gate of the clock tree moves the arrival of all its sinks,
+# so it is never a candidate.
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
+}
+
 set faster_step [dict create R L L [expr {$slvt ? "SL" : ""}] SL ""]
 set slower_step [dict create R "" L R SL L]
 
@@ -218,6 +227,7 @@ proc candidates {path_end faster} {
         if {[$pin is_top_level_port]} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst eq $capture && $faster} continue
+        if {[clock_cell $inst]} continue
         set name [$inst getName]
         if {[lsearch -exact $found $inst] >= 0} continue
         set master [[$inst getMaster] getName]
@@ -256,10 +266,10 @@ proc endpoint_slack {pin min_max} {
 # Mends the worst endpoints below margin, one swap at a time: of the cells
 # on the endpoint's path, the one whose swap gains most is kept, and an
 # endpoint that no swap helps is left.
-proc mend {min_max margin faster} {
+proc mend {min_max margin faster {through {}}} {
     set left {}
     for {set round 0} {$round < 200} {incr round} {
-        set ends [find_timing_paths -path_delay $min_max -group_path_count 200 -slack_max $margin]
+        set ends [find_timing_paths -path_delay $min_max -group_path_count 200 -slack_max $margin {*}$through]
         set end ""
         foreach candidate $ends {
             if {[get_full_name [$candidate pin]] ni $left} { set end $candidate; break }
@@ -321,6 +331,22 @@ set hold_margin  1
 
 if {$corner eq "SS"} { mend max $setup_margin 1 }
 mend min $hold_margin 0
+
+# Hold between the spine and a lane read 9.5 ps worse in flat timing than
+# on the lane's views in R20, so paths that start or end at a lane pin are
+# mended to a margin of their own.
+set lane_hold_margin 10
+if {[info exists lane_master]} {
+    set lane_outputs {}
+    set lane_inputs {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $lane_master"]] {
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} { lappend lane_outputs $pin }
+        if {$direction eq "input" && ![string match */clk [get_full_name $pin]]} { lappend lane_inputs $pin }
+    }
+    mend min $lane_hold_margin 0 [list -from $lane_outputs]
+    mend min $lane_hold_margin 0 [list -to $lane_inputs]
+}
 
 # Sign-off holds every register and SRAM clock pin to 60 ps at TT. A pin
 # near the limit gets its driver's LVT twin, which has the same outline.
