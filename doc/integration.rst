@@ -14,13 +14,14 @@ parasitics and its constraints for each mode. Function, packet formats and
 ordering rules are given in Bajada-PCE specification and Bajada-PCE
 interface and behaviour, and are not repeated here.
 
-The design is not signed off. The lane's outline and pin groups in section
-2 come from run R16, and the placement of its four instances from the
-block's floorplan on that lane. The block's ports, clock figures and drops
-in section 3 and the known limitations in section 4 come from run R17, the
-block assembled from the lane of R16. Every figure on a path through
-a staging SRAM rests on the typical-only view of the SRAM and is an
-estimate.
+The lane is signed off and the block is not. The lane's outline and pin
+groups in section 2 come from run R16, whose routed lane R18 finished with
+its swap stage without moving a pin, and the placement of its four
+instances from the block's floorplan on that lane. The block's ports,
+clock figures and drops in section 3 and the known limitations in section 4
+come from run R21, the block assembled from the lane of R18. Every figure
+on a path through a staging SRAM rests on the typical-only view of the
+SRAM and is an estimate.
 
 2. Lane partition abstract
 ==========================
@@ -246,10 +247,10 @@ outside the edge of the lane on its own layer.
 3.1 Ports by edge and layer
 ---------------------------
 
-The block of R17 is 222.966 × 384.210 um. Its notch at the centre of the
+The block of R21 is 222.966 × 384.210 um. Its notch at the centre of the
 north edge is 15.984 um wide, with its sides at x = 103.464 and 119.448 um
 and its floor at y = 364.230 um. Block pins take every other track of their
-layer, 0.096 um on M4 and M5 and 0.128 um on M6 and M7. The ports of R17 are
+layer, 0.096 um on M4 and M5 and 0.128 um on M6 and M7. The ports of R21 are
 given in the following table by edge.
 
 ===================== ========================================================= ==================== ========
@@ -301,7 +302,9 @@ In functional mode the scan paths are false (section 3.6), so only
 ``clk`` enters at the middle of the south edge. A trunk of
 ``BUFx16f_ASAP7_75t_L`` buffers runs straight up the spine, routed on M5 to
 M7 in equal hops of at most 95 um, to the centre of the four lane clock
-pins. There one buffer drives the north pair and one the south pair. The
+pins. There one buffer drives the north pair and one the south pair,
+each through a buffer half way, so that the two 95 um branches keep their
+delay apart from how they are routed. The
 spine registers hang on a tree of their own, delayed at its root so that
 their mean arrival meets that of the lanes at FF (Bajada-PCE specification,
 section 5.1). The flat arrivals of R17 at SS, from the clock port driven by
@@ -429,8 +432,8 @@ given in the following table, at 0.7 V. Each staging SRAM is counted as
 ====== ============ ======================= ======================= =====
 Level  Share        ``VDD``                 ``VSS``                 Run
 ====== ============ ======================= ======================= =====
-lane   0.5%         0.26% (1.80 mV)         0.24% (1.65 mV)         R16
-top    2.0%         1.19% (8.34 mV)         0.85% (5.94 mV)         R17
+lane   0.5%         0.26% (1.80 mV)         0.24% (1.65 mV)         R18
+top    2.0%         1.16% (8.15 mV)         0.73% (5.12 mV)         R21
 ====== ============ ======================= ======================= =====
 
 4. Known limitations
@@ -445,29 +448,14 @@ Item              Limitation                                    Effect          
 SRAM view         the staging SRAM has a typical view only,     every figure on an SRAM path or clock pin is  all
                   used at every corner and derated by 10% in    an estimate, and so are power and IR drop
                   place of 5%
-lane setup        -11.9 ps at SS on 8 spine-facing inputs,      the lane misses its own 714 ps input budget   R16
-                  whose delay cells for FF hold exceed what     on these inputs by up to 11.9 ps
-                  their early registers leave at SS
-lane hold         -2.2 ps at FF on 4 shift hops between         shift mode at FF is not hold clean inside the R16
-                  tracker entries                               lane; functional mode misses the same hops
-                                                                only because their scan data pins are timed
-lane clock slew   one clock pin at 62.2 ps against 60 ps at TT  none at the ports                             R16
-block setup       -45.7 ps at SS on 19 fill-distributor outputs none at the ports                             R17
-                  to lanes 2 and 3, behind a chain of select
-                  buffers
-block hold        -17.8 ps at FF on 21 scan hops between the    scan shift at FF is not hold clean between    R17
-                  walker's descriptor slots, -3.1 ps at TT      those slots; functional mode misses them only
-                                                                because their scan data pins are timed
-block clock slew  10 clock pins at up to 69.2 ps against 60 ps  none at the ports                             R17
-                  at TT, fill-distributor input registers
-block routing     one router marker against the lane's          none; the merged layout passes the rule deck  R17
-                  abstract at the lane edge, on M2
-flat timing       functional setup -45.7 ps at SS and hold      flat setup and hold across both levels are    R17
-                  -17.8 ps at FF; shift-mode setup -1,129.8 ps  not closed; in shift mode ``scan_en`` must
-                  at SS on the scan enable to the lanes' clock  settle 1.13 ns longer than its 2.0 ns budget
-                  gates
-block skew        104.1 ps across the block at SS against       the lane-to-spine hops see up to 4.1 ps more  R17
-                  100 ps                                        skew than budgeted at SS
+block routing     one router marker, an M2 wire end of          the wire ends 13 nm from the notch's west     R21
+                  ``mesh_fill_data[21]`` 13 nm from the         wall, so metal of the mesh stop in the notch
+                  obstruction over the notch                    must keep the M2 spacing from that wall
+flat hold         -2.3 ps at SS (1 endpoint) and -4.0 ps at FF  the memory-read hop from lane 2 to the spine  R21
+                  (22) on the spine's memory-read inputs from   is not hold clean in flat timing; the block
+                  lane 2, read at +10 ps on the lane's views    reads it as met on the lane's views
+swapped cells     81 lane cells and 111 block cells were moved  the netlists hold RVT, LVT and one SLVT cell  R18, R21
+                  between threshold twins on the routed wires   in places that synthesis did not choose
 budget reference  port budgets count from a reference register  each lane input pays about 23 ps of OCV at FF R06
                   that shares little of the capturing           (estimate) that the budgets do not show
                   register's clock path

@@ -38,16 +38,24 @@ R16    pce        detailed route   +0.7 (GR)    0.0          +4.0   0         70
 R17    pce        sign-off         -45.7        -307.9       -17.8  0         1     (87.5%)            r17
 R17    flat       flat timing      -45.7        -302.3       -17.8  -         -     -                  r17
 R18    pce_lane   sign-off         +2.0         0.0          +0.6   0         0     (50.4%)            r18
+R19    pce        ECO              +6.2 (GR)    0.0          +1.7   0         1     -                  r19
+R20    pce        sign-off         -35.9        -41.3        -0.8   0         0     -                  r19
+R21    pce        sign-off         +3.1         0.0          +1.1   0         1     (87.5%)            r19
+R21    flat       flat timing      +2.1         0.0          -4.0   -         -     -                  r19
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
-for lanes, and for the block of R17 with its lanes counted whole. The
-block's DRC count of R17 is the router's one marker against a lane's
-abstract; the rule deck on its merged layout passes. Its flat row is
-functional mode; shift mode misses setup by 1,129.8 ps on the scan
-enable. The block's TNS of R07 is the flow's own final report, the rest
-of its row sign-off's. The layout pictures are ``pce_lane_route.png`` (R16,
-M4 to M6) and ``pce_route.png`` (R17, M4 to M8), drawn from the GDS, and
-``pce_lane_place.png`` and ``pce_place.png``, drawn by
-``scripts/layout_png.py`` from the placed
-databases.
+for lanes, and for the blocks of R17 and R21 with their lanes counted whole
+(the figure of R21 is R17's, since its floorplan and lanes are the same).
+The block's DRC count of R17 is the router's one marker against a lane's
+abstract, and those of R19 and R21 are one marker against the notch's
+obstruction; the rule deck on the merged layout passes in R17 and R21. The
+flat rows are functional mode; in R17 shift mode missed setup by 1,129.8 ps
+on the scan enable, and in R21 it meets it by 1,546.8 ps. R20's row is its
+sign-off before the swap stage, and the swaps then closed its slack (a
+sign-off by hand, not in the table). The block's TNS of R07 is the flow's
+own final report, the rest of its row sign-off's. The layout pictures are
+``pce_lane_route.png`` (R18, M4 to M6) and ``pce_route.png`` (R21, M4 to
+M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and
+``pce_lane_place.png`` and ``pce_place.png``, drawn by the same script
+from the placed databases.

@@ -9,56 +9,55 @@ top-level logic and four mirrored instances of the hardened lane partition
 `pce_lane`, one for each data-array quadrant, with two 64 x 256 staging SRAMs
 in each lane.
 
-![Routed block of R17 with its four lanes of R16, M4 to M8](runs/pce_route.png)
+![Routed block of R21 with its four lanes of R18, M4 to M8](runs/pce_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS and views,
-and every check of `signoff run` has been run on each, with SIGNOFF FAIL at
-both. The lane's last whole run (R16) passes DRC, LVS, equivalence, the
-benches, coverage, mutants, IR drop, electrical, its skew and insertion
-limits and its die-area goal, and misses setup by 11.9 ps at SS (8
-spine-facing inputs), hold by 2.2 ps at FF (4 shift hops) and the TT
-clock-pin slew limit on one pin (62.2 ps against 60 ps). The block's last
-whole run (R17, on the lane of R16) passes DRC, LVS, equivalence, the
-benches, IR drop and electrical, and misses setup by 45.7 ps at SS, hold
-by 17.8 ps at FF, the TT clock-pin slew limit on 10 pins (69.2 ps) and
-routing on one router marker against the lane's abstract. Flat timing
-across both levels misses setup by 45.7 ps in functional mode and by
-1.13 ns in shift mode, on the scan enable, and hold by 17.8 ps. Release
-1.0 carries these misses (see Release).
+The design is **not signed off**. The lane `pce_lane` passes: its whole
+`signoff run` on the lane of R18 gives SIGNOFF PASS (28 checks passed, six
+not applicable), and so does its `--release` run. The lane of R18 is the
+routed lane of R16 finished by the swap stage, which gives a far flop a
+clock leaf of its own and moves cells between their RVT and LVT twins on
+the routed wires. The block `pce` does not pass. Its whole run on R21, which holds
+the lane of R18, gives SIGNOFF OPEN with 28 checks passed: every check
+passes but routing, which counts one router marker, an M2 wire end 13 nm
+from the obstruction over the notch. The notch holds no metal of the
+block and the merged layout passes the rule deck, and the marker stays
+open for integration (see Known weaknesses). Flat timing across both
+levels meets setup in both modes and misses hold by 2.3 ps at SS and
+4.0 ps at FF, on the spine's memory-read inputs from lane 2. Release 1.1
+carries these misses (see Release).
 
 ## Targets and results
 
 The targets of the specification are given against the measured results in
-the following table. Lane figures come from the whole sign-off run of R16
-(commit 648e743) and block and flat figures from the runs of R17 (flow of
-commit dd6fe47, on the lane of R16) unless the row names another run. Figures that rest on
-the SRAM's typical-only view are estimates.
+the following table. Lane figures come from the whole sign-off run of R18
+(commit bc7259f) and block and flat figures from the runs of R21 (commit
+fba75a4, on the lane of R18) unless the row names another run. Figures
+that rest on the SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, all-hit pages | at least 500 lines per 1,000 cycles | 500 | bench `test=workload`, R03 |
 | Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R03 |
 | Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R03 |
-| Lane size | about 26,000 cells (planned 25,628) | 25,638 synthesized, 35,001 placed and routed | R16 |
-| Spine size | about 16,000 cells (planned 21,700) | 21,653 synthesized, 31,729 placed and routed | R17 |
-| Setup, lane, SS, 5% OCV, extracted | 0 ps | **-11.9 ps** (8 endpoints) | R16 |
-| Hold, lane, func, SS / TT / FF | 0 ps | met / met / **-2.2 ps** (4 endpoints) | R16 |
-| Hold, lane, shift, SS / FF | 0 ps | met / **-2.2 ps** (4 endpoints) | R16 |
-| Setup and hold, block (lanes by their views) | 0 ps | **setup -45.7 ps** at SS (19 endpoints), **hold -17.8 ps** at FF (21) and **-3.1 ps** at TT (4) | R17 |
-| Flat timing across both levels | 0 ps | func: setup **-45.7 ps** at SS, hold **-17.3 / -17.8 ps** at SS / FF; shift: setup **-1,129.8 ps** at SS on the scan enable | R17 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block 486.2 ps, port to the latest pin (flat, SS) | R16, R17 |
-| Skew | 80 ps in a partition, 100 ps across | flat at SS: 79.9 ps in each lane, 52.7 ps in the spine, **104.1 ps** across | R17 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane **62.2 ps** (one pin); block **69.2 ps** (10 pins) | R16, R17 |
-| Hold buffers | under 8% of standard-cell area | lane 6.44%, spine 4.42%, whole block 6.09% | R16, R17 |
-| SLVT share | at most 32% of cells | 0% (LVT and RVT only) | R16, R17 |
-| Lane utilization | 52% | 50.4% routed | R16 |
-| Top channels | at most 12 um | 4.00 to 4.07 um | R17 |
-| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.19% VDD, 0.85% VSS | R16, R17 |
-| Scan chains | at most 500 flops, every chain shifts | 432 in a lane (434 as traced through the block's ports), 396 in the spine; all 80 chains of the routed block shift | R02, R17 |
+| Lane size | about 26,000 cells (planned 25,628) | 25,638 synthesized, 35,001 placed and routed | R18 |
+| Spine size | about 16,000 cells (planned 21,700) | 21,732 synthesized | R21 |
+| Setup, lane, SS, 5% OCV, extracted | 0 ps | +2.0 ps | R18 |
+| Hold, lane, func and shift, SS / TT / FF | 0 ps | +7.3 / +7.1 / +0.6 ps | R18 |
+| Setup and hold, block (lanes by their views) | 0 ps | setup +3.1 ps at SS; hold +20.5 / +10.7 / +1.1 ps at SS / TT / FF | R21 |
+| Flat timing across both levels | 0 ps | setup +2.1 ps (func) and +1,546.8 ps (shift) at SS; hold **-2.3 ps** at SS (1 endpoint) and **-4.0 ps** at FF (22) | R21 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block FLAT_INSERTION ps, port to the latest pin (flat, SS) | R18, R21 |
+| Skew | 80 ps in a partition, 100 ps across | flat at SS: FLAT_SKEW | R21 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 40.0 ps; block 52.9 ps | R18, R21 |
+| Hold buffers | under 8% of standard-cell area | lane 6.44%, spine 4.23%, whole block 6.05% | R18, R21 |
+| SLVT share | at most 32% of cells | lane 0%; block 1 of 172,216 cells | R18, R21 |
+| Lane utilization | 52% | 50.4% routed | R18 |
+| Top channels | at most 12 um | 4.00 to 4.07 um | R21 |
+| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.16% VDD, 0.73% VSS | R18, R21 |
+| Scan chains | at most 500 flops, every chain shifts | 432 in a lane (434 as traced through the block's ports), 396 in the spine; all 80 chains of the routed block shift | R02, R21 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
-| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R16, R17 |
-| Routing | clean | lane clean; block one router marker against the lane's abstract, rule deck on the merged layout clean | R16, R17 |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R18, R21 |
+| Routing | clean | lane clean; block **one router marker** against the notch's obstruction; rule deck on the merged layout clean | R18, R21 |
 
 ## Status
 
@@ -156,6 +155,38 @@ setup miss of 1.13 ns on the scan enable, which reaches the lanes' clock
 gates through a chain of 31 buffers, and the flat clock report reads 104.1
 ps of skew across the block at SS.
 
+**Lane (R18).** The routed lane of R16 went through the new swap stage
+(`make pce_lane-swap`, runs/r18_lane_threshold_swaps.rst). The two flops
+that its input-register leaf drove from 64 and 77 um away got a leaf of
+their own, with only the three nets touched routed again, and 81 cells
+moved between their RVT and LVT twins on the routed wires, each corner
+judged alone on extracted parasitics. Its whole sign-off gives **SIGNOFF
+PASS** with 28 checks passed: setup +2.0 ps at SS, hold +0.6 ps at FF and
++7.1 ps at TT, and 40.0 ps of worst clock-pin slew at TT. The lane's own
+checks pass on the same layout, and `signoff run --release` on it passes
+(29 checks).
+
+**Block (R19 to R21).** The fill distributor's read index is copied eight
+times in the RTL, the tree stage replaces placement's string of enable
+buffers by a clustered scan-enable tree down to one root and repairs its
+slew with the case lifted, and each side of the lane clock trunk has a
+buffer half way (runs/r19_block_scan_enable_tree.rst). R19 tried these on
+the lane of R16 and ended with one router marker against the notch's
+obstruction. R20, on the lane of R18, routed clean, and its sign-off failed
+on setup (-35.9 ps on the fill input gate's enable), hold (-0.8 ps) and
+the slew of the enable tree's top nets (1.13 ns). The new block swap stage
+closed its slack. R21 is R20's placement with the scan-enable tree built to
+one root. Its global route had no slew violation, its detailed route ended
+with one marker against the notch's obstruction, which the ECO lists apart,
+and its swap stage moved 111 cells, one of them to SLVT, with hold at the
+lane pins mended to 10 ps for flat timing. Its whole sign-off gives
+SIGNOFF OPEN, with routing the only open check: setup +3.1 ps at SS, hold
++1.1 ps at FF, 52.9 ps of clock-pin slew at TT, IR drop 1.16% VDD and
+0.73% VSS, and levels judged on the lane of R18. Flat timing meets setup
+in both modes (R17: -1,129.8 ps in shift mode) and misses hold by 2.3 ps
+at SS and 4.0 ps at FF on 22 endpoints, the spine's memory-read inputs from
+lane 2, which the block reads at +10 ps on the lane's views.
+
 ## Known weaknesses
 
 - The budget's reference register shares only the clock port with a
@@ -167,25 +198,21 @@ ps of skew across the block at SS.
   clock OCV.
 - The block's functional false paths on the scan ports are full, and its
   flow repairs their hold in a session of its own.
-- In the released block the band's padding, applied after the tree was
-  built, moved the flops in the band away from their leaf buffers (R17: 10
-  clock pins over the slew limit at TT), and the tree stage left two
-  buffers whose outputs have no load (`clkbuf_4_10__f_clk`,
-  `clkbuf_4_11__f_clk`). These serve no function, and every flat session
-  flags their nets as unannotated, which fails the flat checks and the
-  hand-off's clock-arrival step although the arrivals are written. The
-  flow after release 1.0 leaves clock sinks out of the padding and removes
-  such buffers; it has been run through the global route only
-  (runs/r17_block_notch_band.rst, section 5).
-- The block's scan enable reaches the lanes through a chain of 31 BUFx24
-  that placement's repair built, 3.3 ns in all, so the shift-mode budget of
-  the scan enable is missed by 1.13 ns in flat timing (R17). Sign-off's
-  shift mode holds the enable constant and does not see it.
+- The functional mode holds the scan enable constant, so no repair of the
+  flow looks at its nets after placement. The tree stage builds the
+  enable's tree and repairs its slew with the case lifted; in R20, before
+  that repair, eight top buffers on the port buffer read 1.13 ns of slew.
+- The swap stages judge each corner alone and never move a cell back, so
+  a swap for hold at FF can only be answered at SS by swapping other
+  cells. The lane's line-source inputs keep about 1 ps at SS and at FF
+  after them (R18).
 - A router marker between a top-level wire and a lane's abstract on a
   layer without lane pins is listed apart by the block's ECO stage and not
   mended, because the abstract's obstruction reaches the lane edge while
   the lane's metal stays 0.54 um inside it. Sign-off's routing check counts
-  it.
+  it. A marker against the notch's obstruction is listed apart in the same
+  way (R19: an M2 wire end 13 nm from the notch's west wall, which a
+  partner's metal in the notch could come near).
 - The global route's second pass after its repairs detoured single nets in
   the band under the notch by about 100 um in two of three R17 attempts
   (setup -1.04 ns), and the route stage stopped at its own check.
@@ -199,8 +226,8 @@ ps of skew across the block at SS.
   the spine-facing inputs did not have at SS in R16.
 - Placement's design repair builds high-fan-out select nets as chains of
   weak buffers, since neither Liberty nor the SDC limits fan-out (R12). The
-  SRAM data selects are now copied in the RTL; other nets are not limited,
-  and the block's fill-buffer read select misses setup this way in R17.
+  SRAM data selects and the fill buffer's read index are now copied in the
+  RTL; other nets are not limited.
 - The lane tree is sized on placement parasitics. Its spine-facing input
   registers hang from buffer branches while most registers sit behind
   clock gates, so they are 26 ps ahead of the mean at SS but only 10.5 ps
@@ -211,7 +238,8 @@ ps of skew across the block at SS.
   not scale between corners, is the longest in the tree (R16).
 - The tree stage's clock-pin slew check reads placement parasitics, and
   one pin over the limit at TT after routing (62.2 ps, R16) passed it at
-  57.3 ps.
+  57.3 ps. The lane's swap stage gives a flop more than 60 um from its leaf
+  a leaf of its own on the routed lane.
 - Clearing a dependency column when its entry's event occurs takes the
   scheduler's grant, which depends on every entry's state, into every
   entry's dependency vector in the same cycle. This path missed setup at
@@ -268,30 +296,30 @@ The partition abstract, its budgets and the integration notes are in
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`, whose figures are those of the
-table above: the lane of R16 and the block of R17. It is **not signed
-off**. `signoff run --release` was run on both levels on this commit's
-files and databases (`build/signoff/pce_lane.release`,
-`build/signoff/pce.release`), and gives SIGNOFF FAIL on each, on the open
-items of `signoff/pending` alone:
+Release 1.1 is the commit tagged `v1.1`, whose figures are those of the
+table above: the lane of R18 and the block of R21. The lane passes
+sign-off, and the block does **not**, so the release is not signed off. `signoff run --release` was run on both levels on
+this commit's files and databases (`build/signoff/pce_lane.release11`,
+`build/signoff/pce.release11`), with these results:
 
 | Level | Result of `--release` | Open |
 |---|---|---|
-| `pce_lane` | SIGNOFF FAIL, 27 checks passed | slack, clocks |
-| `pce` | SIGNOFF FAIL, 26 checks passed | slack, clocks, routing, levels |
+| `pce_lane` | SIGNOFF PASS, 29 checks passed | none |
+| `pce` | BLOCK_RELEASE | routing |
 
-Lane setup and hold have had six attempts (R09, R11, R12, R14, R15, R16),
-block setup and hold three (R07, R10, R17) and flat timing three (R07, R10,
-R17); they stay open. The lane's best figures are R16's. The block's best
-timing was R10's (setup -8.7 ps, hold -4.8 ps, flat hold -13.3 ps), but on
-the lane of R06, so the release goes out from R17, the only block routed on
-the released lane. The block's clock
-slew, its routing marker, the skew across the block and the scan-enable
-chain in shift mode were first seen in R17, and their causes are known
-(see Known weaknesses); they are released as open items without three
-attempts. `make signoff` from a clean clone, which rebuilds both levels
-(several hours), has not been run for this release, so the figures rest on
-the incremental builds named in each run record.
+Flat hold has had four attempts (R07, R10, R17, R21) and stays open with
+R21's figure, the best so far. The block's routing marker against the
+notch's obstruction was first seen in R19 and came back in R21 on another
+net; routing the net again did not remove it. `make signoff` from a clean
+clone, which rebuilds both levels (several hours), has not been run for
+this release, so the figures rest on the incremental builds named in each
+run record, and the lane's swap stage was run session by session with the
+committed script before its stamp was written (runs/r18_lane_threshold_swaps.rst).
+
+Release 1.0 is the commit tagged `v1.0`, with the lane of R16 and the block
+of R17. Its `--release` runs gave SIGNOFF FAIL on both levels, on the open
+items of that commit's `signoff/pending` alone (lane: slack and clocks;
+block: slack, clocks, routing and levels).
 
 ## RTL freeze
 
@@ -303,7 +331,10 @@ message names that reason. Two changes have been made since, both in the
 lane, each for a setup path that the routed lane missed: four copies of
 each select of the staging SRAMs' write data (commit a5f36e7, from R12) and
 a registered miss grant, which makes the memory read leave one cycle later
-(commit bacf9e9, from R13). The bench and the mutants passed on both.
+(commit bacf9e9, from R13). A third change is in the spine: eight copies
+of the fill distributor's registered read index, one for each 32-bit slice
+of the read data (commit 5d73cc6, from R17's setup miss on the fill
+outputs). The bench, coverage and the mutants passed on each.
 
 ## Layout of the repository
 
@@ -349,5 +380,7 @@ simulation of both routed levels and the four-state check. It takes hours.
 where each must fail.
 
 Other targets: `make bench`, `make model`, `make xcheck`, `make place-lane`,
-`make place-pce`, `make pce_lane-views-final` (lane to GDS and views),
-`make pce-eco`, `make pce-final` and `make pce-views-final` (block to its ECO, GDS and views).
+`make place-pce`, `make pce_lane-swap` and `make pce_lane-views-final`
+(lane to its threshold swaps, GDS and views), `make pce-eco`, `make
+pce-swap`, `make pce-final` and `make pce-views-final` (block to its ECO,
+threshold swaps, GDS and views).
