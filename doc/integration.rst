@@ -307,26 +307,27 @@ each through a buffer half way, so that the two 95 um branches keep their
 delay apart from how they are routed. The
 spine registers hang on a tree of their own, delayed at its root so that
 their mean arrival meets that of the lanes at FF (Bajada-PCE specification,
-section 5.1). The flat arrivals of R17 at SS, from the clock port driven by
+section 5.1). The flat arrivals of R21 at SS, from the clock port driven by
 ``BUFx2_ASAP7_75t_R``, are given in the following table.
 
 =========== ============= ============ ========== ==========
 Sinks       Earliest (ps) Latest (ps)  Mean (ps)  Skew (ps)
 =========== ============= ============ ========== ==========
-``u_lane0`` 401.1         481.0        440.0      79.9
-``u_lane1`` 400.8         480.7        439.7      79.9
-``u_lane2`` 382.3         462.2        421.3      79.9
-``u_lane3`` 382.1         461.9        421.0      79.9
-spine       433.5         486.2        459.9      52.7
-block       382.1         486.2                   **104.1**
+``u_lane0`` 408.1         488.0        447.1      79.9
+``u_lane1`` 407.5         487.4        446.5      79.9
+``u_lane2`` 405.3         485.2        444.3      79.9
+``u_lane3`` 405.1         485.0        444.1      79.9
+spine       427.0         476.5        454.5      49.5
+block       405.1         488.0                   82.9
 =========== ============= ============ ========== ==========
 
 The insertion delay of the block, from the port to its latest clock pin, is
-therefore 486.2 ps at SS. The skew across the block misses its 100 ps limit
-at SS, because the south lanes arrive 19 ps before the north lanes; it is
-74.0 ps at TT and 64.1 ps at FF. The mean flop arrival of the spine is
-343.2 ps at TT and 277.7 ps at FF. The two staging SRAM clock pins of each
-lane arrive 13.3 ps before and 3.9 ps after the mean of its lane at SS.
+therefore 488.0 ps at SS. The north lanes arrive 2.4 ps after the south
+lanes at SS (19 ps in R17, before the half-way buffers). The skew across
+the block is 58.9 ps at TT and 59.8 ps at FF. The mean flop arrival of the
+spine is 338.6 ps at TT and 273.2 ps at FF. The two staging SRAM clock pins
+of each lane arrive 13.3 ps before and 3.8 ps after the mean of its lane at
+SS.
 
 3.4 Reset
 ---------
@@ -400,7 +401,10 @@ with the uncertainty and derates of functional mode. The scan ports are
 valid in shift mode only. In functional mode ``scan_en`` must be
 held at 0, ``scan_in`` is ignored and ``scan_out`` carries no information,
 so the scan paths are false there. The chains of the north lanes run about
-300 um from the south edge.
+300 um from the south edge. ``scan_en`` reaches its 6,435 pins in the spine
+and at the lane pins through a tree of clustered buffers under one root,
+and in flat shift timing of R21 it meets its 2.0 ns budget with 1.55 ns to
+spare at SS.
 
 3.7 Power grid
 --------------

@@ -45,8 +45,8 @@ that rest on the SRAM's typical-only view are estimates.
 | Hold, lane, func and shift, SS / TT / FF | 0 ps | +7.3 / +7.1 / +0.6 ps | R18 |
 | Setup and hold, block (lanes by their views) | 0 ps | setup +3.1 ps at SS; hold +20.5 / +10.7 / +1.1 ps at SS / TT / FF | R21 |
 | Flat timing across both levels | 0 ps | setup +2.1 ps (func) and +1,546.8 ps (shift) at SS; hold **-2.3 ps** at SS (1 endpoint) and **-4.0 ps** at FF (22) | R21 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block FLAT_INSERTION ps, port to the latest pin (flat, SS) | R18, R21 |
-| Skew | 80 ps in a partition, 100 ps across | flat at SS: FLAT_SKEW | R21 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block 488.0 ps, port to the latest pin (flat, SS) | R18, R21 |
+| Skew | 80 ps in a partition, 100 ps across | flat at SS: 79.9 ps in each lane, 49.5 ps in the spine, 82.9 ps across | R21 |
 | Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 40.0 ps; block 52.9 ps | R18, R21 |
 | Hold buffers | under 8% of standard-cell area | lane 6.44%, spine 4.23%, whole block 6.05% | R18, R21 |
 | SLVT share | at most 32% of cells | lane 0%; block 1 of 172,216 cells | R18, R21 |
@@ -232,7 +232,8 @@ lane 2, which the block reads at +10 ps on the lane's views.
   registers hang from buffer branches while most registers sit behind
   clock gates, so they are 26 ps ahead of the mean at SS but only 10.5 ps
   at FF (R16), and up to 6.5 ps after it at FF. Delay cells for FF hold on
-  those inputs then cost setup at SS, which is where R16 misses.
+  those inputs then cost setup at SS, which is where R16 missed. The swap
+  stage of R18 closed both with about 1 ps to spare.
 - The tree stage splits the trunk's second level from the root, so the
   root's net drives 14 buffers across the lane, and its wire, which does
   not scale between corners, is the longest in the tree (R16).
@@ -244,6 +245,15 @@ lane 2, which the block reads at +10 ps on the lane's views.
   scheduler's grant, which depends on every entry's state, into every
   entry's dependency vector in the same cycle. This path missed setup at
   SS in R14 and R15, behind 134 ps of skew, and meets it in R16.
+- The lane's swap stage of R18 was run session by session with the
+  committed script, and the stage's stamp was then written from the same
+  inputs, so `make` did not run the stage itself. R21's tree, route, ECO and
+  swap stages ran in a second checkout on the same committed files, whose
+  build folder was then taken as the main one. A clean `make signoff` would
+  run both again.
+- Flat hold misses by 4.0 ps at FF on the spine's memory-read inputs from
+  lane 2 (R21), although the block reads those paths at +10 ps on the
+  lane's views. A swap can slow only the spine's side of the hop.
 - The staging SRAM has a typical view only, so every figure on its paths is
   an estimate.
 - The bench checks the generation bit of a memory read only where it knows
@@ -268,13 +278,11 @@ databases as they stand. Every file is copied from the stage that made it,
 except the shift-mode views and SDCs, which `flow/handoff_views.tcl` writes
 in one session per corner. The block's lane is compared by content with the
 list that the block's final stage writes, and the hand-off stops if they
-differ. The hand-off of R17 (the block of R17 and the lane of R16) was
+differ. The hand-off of R21 (the block of R21 and the lane of R18) was
 collected by `make handoff-views` from the databases of those runs. Every
-view was written, and the clock-arrival step wrote all three arrival files
-but ended in failure, because every flat session flags the two tree buffers
-of the block without a load (see Known weaknesses) and the skew across the
-block is 104.1 ps at SS. Its summary is `runs/clock_arrivals.rst`. The
-files are given in the following table.
+view was written, and the clock-arrival step passed (FLAT CLOCKS PASS).
+Its summary is `runs/clock_arrivals.rst`. The files are given in the
+following table.
 
 | File | Use |
 |---|---|
@@ -305,7 +313,7 @@ this commit's files and databases (`build/signoff/pce_lane.release11`,
 | Level | Result of `--release` | Open |
 |---|---|---|
 | `pce_lane` | SIGNOFF PASS, 29 checks passed | none |
-| `pce` | BLOCK_RELEASE | routing |
+| `pce` | SIGNOFF FAIL, 29 checks passed | routing |
 
 Flat hold has had four attempts (R07, R10, R17, R21) and stays open with
 R21's figure, the best so far. The block's routing marker against the
