@@ -54,8 +54,8 @@ that rest on the SRAM's typical-only view are estimates.
 | Top channels | at most 12 um | 4.00 to 4.07 um | R21 |
 | Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.16% VDD, 0.73% VSS | R18, R21 |
 | Scan chains | at most 500 flops, every chain shifts | 432 in a lane (434 as traced through the block's ports), 396 in the spine; all 80 chains of the routed block shift | R02, R21 |
-| Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20; lane 30 of 30, 20 of 20 | bench of commit 634fb0d |
-| Coverage | 90% of lines and branches | 100% of lines and branches at both levels | bench of commit 634fb0d |
+| Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20 (RTL of commit 5d73cc6); lane 30 of 30, 20 of 20 (commit 634fb0d) | block and lane benches |
+| Coverage | 90% of lines and branches | 100% of lines and branches at both levels (block: 578 lines, 225 branches, RTL of commit 5d73cc6) | block and lane benches |
 | Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R18, R21 |
 | Routing | clean | lane clean; block **one router marker** against the notch's obstruction; rule deck on the merged layout clean | R18, R21 |
 
