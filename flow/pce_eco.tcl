@@ -21,32 +21,25 @@ if {![file exists $drc_in]} { error "no router DRC report at $drc_in" }
 # stays 0.54 um inside that edge, its core margin, so such a marker is not
 # a fault of the drawn layout. It is listed apart and left to the rule
 # deck on the merged layout.
-#
-# A marker between a top-level wire and the obstruction over the notch,
-# which lies outside the outline and holds no metal of the block, is listed
-# apart as well. The partner's metal in the notch can come that close, so
-# such a marker stays open for integration.
 proc split_markers {file} {
     set lanes {}
-    set outline {}
     set others {}
     foreach marker [lrange [split [string map [list "violation type:" \x01] [exec cat $file]] \x01] 1 end] {
         if {[regexp {inst:u_lane[0-9]} $marker] && [regexp {on Layer (M1|M2|M3|M5)\s*$} $marker]} {
             append lanes "violation type:$marker"
-        } elseif {[regexp {obstruction:} $marker] && ![regexp {inst:} $marker]} {
-            append outline "violation type:$marker"
         } else {
             append others "violation type:$marker"
         }
     }
-    return [list $lanes $outline $others]
+    return [list $lanes $others]
 }
 
 # The router can end with a few other markers between nets whose wires it
 # no longer moves. Those signal nets lose their wires and are routed again,
 # global and detailed, around the fixed wires of every other net. A marker
-# against a supply net is mended through the signal net beside it.
-lassign [split_markers $drc_in] lane_markers outline_markers report
+# against a supply net or an obstruction, such as the notch and its walls,
+# is mended through the signal net beside it.
+lassign [split_markers $drc_in] lane_markers report
 set lane_count [regexp -all {violation type} $lane_markers]
 set markers [regexp -all {violation type} $report]
 set nets {}
@@ -58,11 +51,9 @@ foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
     if {$net ni $nets} { lappend nets $net }
 }
 puts "router markers against a lane's abstract: $lane_count"
-puts "router markers against the notch's obstruction: [regexp -all {violation type} $outline_markers]"
 puts "other router markers: $markers, signal nets at them: [llength $nets]"
 
 set abstract_report $build_dir/reports/5_eco_lane_markers.rpt
-set outline_report  $build_dir/reports/5_eco_outline_markers.rpt
 proc write_file {name text} {
     set stream [open $name w]
     puts -nonewline $stream $text
@@ -70,7 +61,6 @@ proc write_file {name text} {
 }
 if {!$markers} {
     write_file $abstract_report $lane_markers
-    write_file $outline_report $outline_markers
     set stream [open $drc_out w]
     close $stream
     save_stage 5_eco
@@ -95,12 +85,11 @@ detailed_route \
     -save_guide_updates \
     -verbose 1
 
-lassign [split_markers $drc_out] lane_markers outline_markers others
+lassign [split_markers $drc_out] lane_markers others
 write_file $abstract_report $lane_markers
-write_file $outline_report $outline_markers
 write_file $drc_out $others
 set left [regexp -all {violation type} $others]
-puts "router markers after the repair: $left, [regexp -all {violation type} $lane_markers] against a lane's abstract, [regexp -all {violation type} $outline_markers] against the notch's obstruction"
+puts "router markers after the repair: $left, [regexp -all {violation type} $lane_markers] against a lane's abstract"
 if {$left} { error "$left router markers left after the repair" }
 if {![design_is_routed -verbose]} { error "nets are left unrouted" }
 

@@ -54,6 +54,39 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "non-default rules taken off $cleared nets"
 
+# ----------------------------------------------------------------------------
+# Notch walls
+# ----------------------------------------------------------------------------
+
+# The mesh stop pins stand on M4 and M6 up the notch sides and on M5 and M7
+# across its floor, 0.2 um deep. In R19 and R21 a net that ran up a side
+# on the last M3 track stepped onto M2 there, and the via's M2 landing
+# stood 13 nm from the notch, inside the 18 nm spacing. Each wall is
+# therefore kept clear for 0.1 um on every layer below its pins, which
+# leaves each pin the inner half of its length for a via from below.
+set wall_clearance 0.1
+set block [ord::get_db_block]
+set die [$block getDieArea]
+lassign [notch_edges [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]] notch_west notch_east notch_floor
+set die_top [ord::dbu_to_microns [$die yMax]]
+set walls [list \
+    [list {M1 M2 M3}    [expr {$notch_west - $wall_clearance}] $notch_floor $notch_west $die_top] \
+    [list {M1 M2 M3}    $notch_east $notch_floor [expr {$notch_east + $wall_clearance}] $die_top] \
+    [list {M1 M2 M3 M4} [expr {$notch_west - $wall_clearance}] [expr {$notch_floor - $wall_clearance}] \
+                        [expr {$notch_east + $wall_clearance}] $notch_floor]]
+if {$step eq "global"} {
+    set created 0
+    foreach wall $walls {
+        lassign $wall layers x0 y0 x1 y1
+        foreach layer $layers {
+            odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+            incr created
+        }
+    }
+    puts "notch walls kept clear by $created obstructions"
+}
+
 pin_access
 global_route \
     -congestion_iterations 50 \
@@ -121,10 +154,35 @@ if {$step eq "global"} {
     # weak *xp* cells, so they are offered here alone.
     set_dont_use [get_lib_cells {*/BUF* */HB*}]
     unset_dont_use [get_lib_cells */HB1xp67_ASAP7_75t_R]
+
+    # Flat timing reads the hops between the spine and a lane worse than
+    # the block does on the lane's views. In R21 a hop from a lane output
+    # read 16.4 ps worse and a hop into a lane input 8.2 to 9.8 ps worse.
+    # While hold is repaired, the clock pins that capture those hops carry
+    # that much more hold uncertainty, and the constraints' own value comes
+    # back afterwards.
+    set lane_output_uncertainty 19
+    set lane_input_uncertainty  12
+    set lane_cells   [get_cells -filter "ref_name == $lane_master"]
+    set lane_outputs [get_pins -of_objects $lane_cells -filter "direction == output"]
+    set lane_clocks  [get_pins -of_objects $lane_cells -filter "name == clk"]
+    set captures {}
+    foreach end [find_timing_paths -path_delay min -from $lane_outputs -group_path_count 100000 -endpoint_path_count 1] {
+        if {![regexp {^(.*)/[^/]+$} [get_full_name [$end pin]] -> inst]} continue
+        set clock [get_pins -quiet $inst/CLK]
+        if {[llength $clock]} { lappend captures [get_full_name $clock] }
+    }
+    set captures [get_pins [lsort -unique $captures]]
+    puts "clock pins capturing lane outputs: [llength $captures], lane clock pins: [llength $lane_clocks]"
+    set_clock_uncertainty -hold $lane_output_uncertainty $captures
+    set_clock_uncertainty -hold $lane_input_uncertainty $lane_clocks
+
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization -verbose
+    unset_clock_uncertainty -hold $captures
+    unset_clock_uncertainty -hold $lane_clocks
     set hold_list [open $build_dir/reports/hold_buffers_route.txt w]
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { puts $hold_list [$inst getName] }

@@ -332,10 +332,12 @@ set hold_margin  1
 if {$corner eq "SS"} { mend max $setup_margin 1 }
 mend min $hold_margin 0
 
-# Hold between the spine and a lane read 9.5 ps worse in flat timing than
-# on the lane's views in R20, so paths that start or end at a lane pin are
-# mended to a margin of their own.
-set lane_hold_margin 10
+# Hold between the spine and a lane reads worse in flat timing than on the
+# lane's views (R21: 16.4 ps from a lane output, up to 9.8 ps into a lane
+# input), so paths that start or end at a lane pin are mended to margins
+# of their own, the same as the block's hold repair after global routing.
+set lane_output_hold_margin 19
+set lane_input_hold_margin  12
 if {[info exists lane_master]} {
     set lane_outputs {}
     set lane_inputs {}
@@ -344,8 +346,8 @@ if {[info exists lane_master]} {
         if {$direction eq "output"} { lappend lane_outputs $pin }
         if {$direction eq "input" && ![string match */clk [get_full_name $pin]]} { lappend lane_inputs $pin }
     }
-    mend min $lane_hold_margin 0 [list -from $lane_outputs]
-    mend min $lane_hold_margin 0 [list -to $lane_inputs]
+    mend min $lane_output_hold_margin 0 [list -from $lane_outputs]
+    mend min $lane_input_hold_margin  0 [list -to $lane_inputs]
 }
 
 # Sign-off holds every register and SRAM clock pin to 60 ps at TT. A pin
