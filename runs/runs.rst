@@ -42,20 +42,23 @@ R19    pce        ECO              +6.2 (GR)    0.0          +1.7   0         1 
 R20    pce        sign-off         -35.9        -41.3        -0.8   0         0     -                  r19
 R21    pce        sign-off         +3.1         0.0          +1.1   0         1     (87.5%)            r19
 R21    flat       flat timing      +2.1         0.0          -4.0   -         -     -                  r19
+R22    pce        sign-off         +9.2         0.0          +1.1   0         0     (87.5%)            r22
+R22    flat       flat timing      +2.1         0.0          +0.5   -         -     -                  r22
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
-for lanes, and for the blocks of R17 and R21 with their lanes counted whole
-(the figure of R21 is R17's, since its floorplan and lanes are the same).
+for lanes, and for the blocks of R17, R21 and R22 with their lanes counted
+whole (the figure of R21 and R22 is R17's, since their floorplan and lanes
+are the same).
 The block's DRC count of R17 is the router's one marker against a lane's
 abstract, and those of R19 and R21 are one marker against the notch's
-obstruction; the rule deck on the merged layout passes in R17 and R21. The
+obstruction; the rule deck on the merged layout passes in R17, R21 and R22. The
 flat rows are functional mode; in R17 shift mode missed setup by 1,129.8 ps
 on the scan enable, and in R21 it meets it by 1,546.8 ps. R20's row is its
 sign-off before the swap stage, and the swaps then closed its slack (a
 sign-off by hand, not in the table). The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
-``pce_lane_route.png`` (R18, M4 to M6) and ``pce_route.png`` (R21, M4 to
+``pce_lane_route.png`` (R18, M4 to M6) and ``pce_route.png`` (R22, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by the same script
 from the placed databases.

@@ -236,7 +236,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
 # Sessions
 # ----------------------------------------------------------------------------
 
-set corners     [setting FLAT_CORNERS {SS FF}]
+set corners     [setting FLAT_CORNERS {SS TT FF}]
 set modes       [setting FLAT_MODES {func shift}]
 set threads     [setting FLAT_THREADS 2]
 set time_limit  [setting FLAT_TIMEOUT 2400]
