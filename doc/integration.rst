@@ -14,12 +14,12 @@ parasitics and its constraints for each mode. Function, packet formats and
 ordering rules are given in Bajada-PCE specification and Bajada-PCE
 interface and behaviour, and are not repeated here.
 
-The lane is signed off and the block is not. The lane's outline and pin
+Both levels pass sign-off. The lane's outline and pin
 groups in section 2 come from run R16, whose routed lane R18 finished with
 its swap stage without moving a pin, and the placement of its four
 instances from the block's floorplan on that lane. The block's ports,
 clock figures and drops in section 3 and the known limitations in section 4
-come from run R21, the block assembled from the lane of R18. Every figure
+come from run R22, the block assembled from the lane of R18. Every figure
 on a path through a staging SRAM rests on the typical-only view of the
 SRAM and is an estimate.
 
@@ -151,8 +151,11 @@ The spine guarantees the budget as follows.
   the lanes at FF (Bajada-PCE specification, section 5.1). At SS the spine
   is about 25 ps later than the lanes (R07), which adds to the hold margin
   there.
-* Flat hold timing across both levels at SS and FF checks each path on the
-  real layout (``scripts/flat_timing.tcl``).
+* The block repairs hold to 12 ps on every hop into a lane input and to
+  19 ps on every hop from a lane output, as read on the lane's views,
+  because flat timing of R21 read those hops up to 9.8 ps and 16.4 ps worse.
+* Flat hold timing across both levels at SS, TT and FF checks each path on
+  the real layout (``scripts/flat_timing.tcl``).
 
 The lane of R06 was signed off with this budget at 0 ps. It missed hold on
 709 spine-facing input registers at FF, by up to 28.0 ps. The reference
@@ -247,11 +250,13 @@ outside the edge of the lane on its own layer.
 3.1 Ports by edge and layer
 ---------------------------
 
-The block of R21 is 222.966 × 384.210 um. Its notch at the centre of the
+The block of R22 is 222.966 × 384.210 um. Its notch at the centre of the
 north edge is 15.984 um wide, with its sides at x = 103.464 and 119.448 um
 and its floor at y = 364.230 um. Block pins take every other track of their
-layer, 0.096 um on M4 and M5 and 0.128 um on M6 and M7. The ports of R21 are
-given in the following table by edge.
+layer, 0.096 um on M4 and M5 and 0.128 um on M6 and M7. Inside the block,
+the layers below the notch pins (M1 to M3 at the sides, M1 to M4 at the
+floor) keep 0.1 um clear of the notch. The ports of R22 are given in the
+following table by edge.
 
 ===================== ========================================================= ==================== ========
 Edge                  Ports                                                     Span (um)            Layers
@@ -307,27 +312,27 @@ each through a buffer half way, so that the two 95 um branches keep their
 delay apart from how they are routed. The
 spine registers hang on a tree of their own, delayed at its root so that
 their mean arrival meets that of the lanes at FF (Bajada-PCE specification,
-section 5.1). The flat arrivals of R21 at SS, from the clock port driven by
+section 5.1). The flat arrivals of R22 at SS, from the clock port driven by
 ``BUFx2_ASAP7_75t_R``, are given in the following table.
 
 =========== ============= ============ ========== ==========
 Sinks       Earliest (ps) Latest (ps)  Mean (ps)  Skew (ps)
 =========== ============= ============ ========== ==========
-``u_lane0`` 408.1         488.0        447.1      79.9
-``u_lane1`` 407.5         487.4        446.5      79.9
-``u_lane2`` 405.3         485.2        444.3      79.9
-``u_lane3`` 405.1         485.0        444.1      79.9
-spine       427.0         476.5        454.5      49.5
-block       405.1         488.0                   82.9
+``u_lane0`` 411.7         491.6        450.7      79.9
+``u_lane1`` 411.4         491.3        450.4      79.9
+``u_lane2`` 403.1         483.0        442.1      79.9
+``u_lane3`` 402.8         482.7        441.8      79.9
+spine       426.2         479.5        456.8      53.2
+block       402.8         491.6                   88.8
 =========== ============= ============ ========== ==========
 
 The insertion delay of the block, from the port to its latest clock pin, is
-therefore 488.0 ps at SS. The north lanes arrive 2.4 ps after the south
-lanes at SS (19 ps in R17, before the half-way buffers). The skew across
-the block is 58.9 ps at TT and 59.8 ps at FF. The mean flop arrival of the
-spine is 338.6 ps at TT and 273.2 ps at FF. The two staging SRAM clock pins
-of each lane arrive 13.3 ps before and 3.8 ps after the mean of its lane at
-SS.
+therefore 491.6 ps at SS. The north lanes arrive 8.6 ps after the south
+lanes at SS (2.4 ps in R21, whose tree was the same before it was routed
+again). The skew across the block is 64.1 ps at TT and 60.8 ps at FF. The
+mean flop arrival of the spine is 340.1 ps at TT and 274.3 ps at FF. The
+two staging SRAM clock pins of each lane arrive 13.3 ps before and 3.8 ps
+after the mean of its lane at SS.
 
 3.4 Reset
 ---------
@@ -403,7 +408,7 @@ held at 0, ``scan_in`` is ignored and ``scan_out`` carries no information,
 so the scan paths are false there. The chains of the north lanes run about
 300 um from the south edge. ``scan_en`` reaches its 6,435 pins in the spine
 and at the lane pins through a tree of clustered buffers under one root,
-and in flat shift timing of R21 it meets its 2.0 ns budget with 1.55 ns to
+and in flat shift timing of R22 it meets its 2.0 ns budget with 1.57 ns to
 spare at SS.
 
 3.7 Power grid
@@ -437,14 +442,14 @@ given in the following table, at 0.7 V. Each staging SRAM is counted as
 Level  Share        ``VDD``                 ``VSS``                 Run
 ====== ============ ======================= ======================= =====
 lane   0.5%         0.26% (1.80 mV)         0.24% (1.65 mV)         R18
-top    2.0%         1.16% (8.15 mV)         0.73% (5.12 mV)         R21
+top    2.0%         1.16% (8.15 mV)         0.73% (5.11 mV)         R22
 ====== ============ ======================= ======================= =====
 
 4. Known limitations
 ====================
 
 The known limitations are given in the following table with their effect on
-integration. The misses among them are open items of sign-off.
+integration. None of them is an open item of sign-off.
 
 ================= ============================================= ============================================= =====
 Item              Limitation                                    Effect                                        Run
@@ -452,13 +457,7 @@ Item              Limitation                                    Effect          
 SRAM view         the staging SRAM has a typical view only,     every figure on an SRAM path or clock pin is  all
                   used at every corner and derated by 10% in    an estimate, and so are power and IR drop
                   place of 5%
-block routing     one router marker, an M2 wire end of          the wire ends 13 nm from the notch's west     R21
-                  ``mesh_fill_data[21]`` 13 nm from the         wall, so metal of the mesh stop in the notch
-                  obstruction over the notch                    must keep the M2 spacing from that wall
-flat hold         -2.3 ps at SS (1 endpoint) and -4.0 ps at FF  the memory-read hop from lane 2 to the spine  R21
-                  (22) on the spine's memory-read inputs from   is not hold clean in flat timing; the block
-                  lane 2, read at +10 ps on the lane's views    reads it as met on the lane's views
-swapped cells     81 lane cells and 111 block cells were moved  the netlists hold RVT, LVT and one SLVT cell  R18, R21
+swapped cells     81 lane cells and 188 block cells were moved  the netlists hold RVT, LVT and one SLVT cell  R18, R22
                   between threshold twins on the routed wires   in places that synthesis did not choose
 budget reference  port budgets count from a reference register  each lane input pays about 23 ps of OCV at FF R06
                   that shares little of the capturing           (estimate) that the budgets do not show
