@@ -31,9 +31,10 @@ define check_step
 	printf '%-4s %-20s exit %3d  %6d s  %s\n' $$verdict $(1) $$status $$(( $$(date +%s) - start )) $(SIGNOFF_LOGS)/$(1).log >> $(CHECK_RESULTS)
 endef
 
-# $(call signoff_run,CONFIG,OUT) passes only on a last line of SIGNOFF PASS.
+# $(call signoff_run,CONFIG,OUT) passes only on a last line that starts with
+# SIGNOFF PASS, which the command follows with the level and its counts.
 # OPEN and PARTIAL exit with 0 too, but neither is a sign-off.
-signoff_run = set -o pipefail; signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) 2>&1 | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PASS$$"
+signoff_run = set -o pipefail; signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) 2>&1 | tee /dev/stderr | tail -n 1 | grep -qE "^SIGNOFF PASS( |$$)"
 
 .PHONY: signoff signoff-checks own-checks-fail
 
