@@ -9,29 +9,25 @@ top-level logic and four mirrored instances of the hardened lane partition
 `pce_lane`, one for each data-array quadrant, with two 64 x 256 staging SRAMs
 in each lane.
 
-![Routed block of R21 with its four lanes of R18, M4 to M8](runs/pce_route.png)
+![Routed block of R22 with its four lanes of R18, M4 to M8](runs/pce_route.png)
 
-The design is **not signed off**. The lane `pce_lane` passes: its whole
-`signoff run` on the lane of R18 gives SIGNOFF PASS (28 checks passed, six
-not applicable), and so does its `--release` run. The lane of R18 is the
-routed lane of R16 finished by the swap stage, which gives a far flop a
-clock leaf of its own and moves cells between their RVT and LVT twins on
-the routed wires. The block `pce` does not pass. Its whole run on R21, which holds
-the lane of R18, gives SIGNOFF OPEN with 28 checks passed: every check
-passes but routing, which counts one router marker, an M2 wire end 13 nm
-from the obstruction over the notch. The notch holds no metal of the
-block and the merged layout passes the rule deck, and the marker stays
-open for integration (see Known weaknesses). Flat timing across both
-levels meets setup in both modes and misses hold by 2.3 ps at SS and
-4.0 ps at FF, on the spine's memory-read inputs from lane 2. Release 1.1
-carries these misses (see Release).
+Both levels pass sign-off. The lane `pce_lane` of R18 gives SIGNOFF PASS
+in its whole `signoff run` (28 checks passed, six not applicable) and in
+its `--release` run. The block `pce` of R22, assembled from that lane,
+gives SIGNOFF PASS in its whole run (29 checks passed) and in its
+`--release` run. Flat timing across both levels meets setup and hold in
+both modes at SS, TT and FF, and the project's own checks pass on the same
+layouts, so `signoff/pending` is empty, and `make signoff` passes on the
+builds in this checkout. The rebuild of every level from a clean clone has
+not been run, so the figures rest on the incremental builds named in each
+run record (see Release).
 
 ## Targets and results
 
 The targets of the specification are given against the measured results in
 the following table. Lane figures come from the whole sign-off run of R18
-(commit bc7259f) and block and flat figures from the runs of R21 (commit
-fba75a4, on the lane of R18) unless the row names another run. Figures
+(commit bc7259f) and block and flat figures from the runs of R22 (commit
+6f67b13, on the lane of R18) unless the row names another run. Figures
 that rest on the SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
@@ -40,28 +36,28 @@ that rest on the SRAM's typical-only view are estimates.
 | Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R03 |
 | Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R03 |
 | Lane size | about 26,000 cells (planned 25,628) | 25,638 synthesized, 35,001 placed and routed | R18 |
-| Spine size | about 16,000 cells (planned 21,700) | 21,732 synthesized | R21 |
+| Spine size | about 16,000 cells (planned 21,700) | 21,732 synthesized | R22 |
 | Setup, lane, SS, 5% OCV, extracted | 0 ps | +2.0 ps | R18 |
 | Hold, lane, func and shift, SS / TT / FF | 0 ps | +7.3 / +7.1 / +0.6 ps | R18 |
-| Setup and hold, block (lanes by their views) | 0 ps | setup +3.1 ps at SS; hold +20.5 / +10.7 / +1.1 ps at SS / TT / FF | R21 |
-| Flat timing across both levels | 0 ps | setup +2.1 ps (func) and +1,546.8 ps (shift) at SS; hold **-2.3 ps** at SS (1 endpoint) and **-4.0 ps** at FF (22) | R21 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block 488.0 ps, port to the latest pin (flat, SS) | R18, R21 |
-| Skew | 80 ps in a partition, 100 ps across | flat at SS: 79.9 ps in each lane, 49.5 ps in the spine, 82.9 ps across | R21 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 40.0 ps; block 52.9 ps | R18, R21 |
-| Hold buffers | under 8% of standard-cell area | lane 6.44%, spine 4.23%, whole block 6.05% | R18, R21 |
-| SLVT share | at most 32% of cells | lane 0%; block 1 of 172,216 cells | R18, R21 |
+| Setup and hold, block (lanes by their views) | 0 ps | setup +9.2 ps at SS; hold +20.4 / +8.3 / +1.1 ps at SS / TT / FF | R22 |
+| Flat timing across both levels | 0 ps | setup +2.1 ps (func) and +1,566.7 ps (shift) at SS; hold +11.1 / +8.3 / +0.5 ps at SS / TT / FF in both modes | R22 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 238.8 ps (own clock report); block 491.6 ps, port to the latest pin (flat, SS) | R18, R22 |
+| Skew | 80 ps in a partition, 100 ps across | flat at SS: 79.9 ps in each lane, 53.2 ps in the spine, 88.8 ps across | R22 |
+| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 40.0 ps; block 53.2 ps | R18, R22 |
+| Hold buffers | under 8% of standard-cell area | lane 6.44%, spine 4.41%, whole block 6.09% | R18, R22 |
+| SLVT share | at most 32% of cells | lane 0%; block 1 of 172,373 cells | R18, R22 |
 | Lane utilization | 52% | 50.4% routed | R18 |
-| Top channels | at most 12 um | 4.00 to 4.07 um | R21 |
-| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.16% VDD, 0.73% VSS | R18, R21 |
-| Scan chains | at most 500 flops, every chain shifts | 432 in a lane (434 as traced through the block's ports), 396 in the spine; all 80 chains of the routed block shift | R02, R21 |
+| Top channels | at most 12 um | 4.00 to 4.07 um | R22 |
+| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.16% VDD, 0.73% VSS | R18, R22 |
+| Scan chains | at most 500 flops, every chain shifts | 432 in a lane (434 as traced through the block's ports), 396 in the spine; all 80 chains of the routed block shift | R02, R22 |
 | Mutants caught | 26 of 30, 14 of 20 in control | block 27 of 30, 17 of 20 (RTL of commit 5d73cc6); lane 30 of 30, 20 of 20 (commit 634fb0d) | block and lane benches |
 | Coverage | 90% of lines and branches | 100% of lines and branches at both levels (block: 578 lines, 225 branches, RTL of commit 5d73cc6) | block and lane benches |
-| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R18, R21 |
-| Routing | clean | lane clean; block **one router marker** against the notch's obstruction; rule deck on the merged layout clean | R18, R21 |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R18, R22 |
+| Routing | clean | lane and block clean; rule deck on the merged layout clean | R18, R22 |
 
 ## Status
 
-Every miss stands in `signoff/pending` with its figure and its run.
+`signoff/pending` is empty. The runs that led there are summarized below.
 
 **Lane (R12).** The chains keep the flops of one clock net together, and
 scan data pins keep the tree's 8 ps hold margin while data pins get 16 ps,
@@ -187,6 +183,21 @@ in both modes (R17: -1,129.8 ps in shift mode) and misses hold by 2.3 ps
 at SS and 4.0 ps at FF on 22 endpoints, the spine's memory-read inputs from
 lane 2, which the block reads at +10 ps on the lane's views.
 
+**Block (R22).** R21's placement was routed again with two changes
+(runs/r22_block_notch_walls_flat_hold.rst). The route stage keeps each
+notch wall clear for 0.1 um on the layers below its pins, so that no via
+lands beside the notch. While it repairs hold, the clock pins that capture
+lane outputs carry 19 ps of hold uncertainty and the lanes' clock pins
+12 ps, against the constraints' 8 ps, because flat timing of R21 read those
+hops 16.4 ps and up to 9.8 ps worse than the block. The detailed route
+converged with no marker, and the swap stage moved 188 cells (one to
+SLVT). The whole sign-off gives **SIGNOFF PASS** with 29 checks passed:
+setup +9.2 ps at SS, hold +1.1 ps at FF, 53.2 ps of clock-pin slew at TT,
+IR drop 1.16% VDD and 0.73% VSS. Flat timing passes in both modes at SS,
+TT and FF (hold +11.1, +8.3 and +0.5 ps), and the flat clocks, cell
+shares, channels and the scan shift of all 80 chains pass on the same
+layout.
+
 ## Known weaknesses
 
 - The budget's reference register shares only the clock port with a
@@ -210,9 +221,7 @@ lane 2, which the block reads at +10 ps on the lane's views.
   layer without lane pins is listed apart by the block's ECO stage and not
   mended, because the abstract's obstruction reaches the lane edge while
   the lane's metal stays 0.54 um inside it. Sign-off's routing check counts
-  it. A marker against the notch's obstruction is listed apart in the same
-  way (R19: an M2 wire end 13 nm from the notch's west wall, which a
-  partner's metal in the notch could come near).
+  it. R22 has none.
 - The global route's second pass after its repairs detoured single nets in
   the band under the notch by about 100 um in two of three R17 attempts
   (setup -1.04 ns), and the route stage stopped at its own check.
@@ -245,15 +254,19 @@ lane 2, which the block reads at +10 ps on the lane's views.
   scheduler's grant, which depends on every entry's state, into every
   entry's dependency vector in the same cycle. This path missed setup at
   SS in R14 and R15, behind 134 ps of skew, and meets it in R16.
-- The lane's swap stage of R18 was run session by session with the
-  committed script, and the stage's stamp was then written from the same
-  inputs, so `make` did not run the stage itself. R21's tree, route, ECO and
-  swap stages ran in a second checkout on the same committed files, whose
-  build folder was then taken as the main one. A clean `make signoff` would
-  run both again.
-- Flat hold misses by 4.0 ps at FF on the spine's memory-read inputs from
-  lane 2 (R21), although the block reads those paths at +10 ps on the
-  lane's views. A swap can slow only the spine's side of the hop.
+- R21's tree, route, ECO and swap stages ran in a second checkout on the
+  same committed files, whose build folder was then taken as the main one,
+  and R22 was built from that folder's tree stage. The lane's swap stage of
+  R18 was first run session by session; `make pce_lane-swap`, run later in
+  a second checkout on R18's ECO database, wrote a byte-identical
+  `5_swap.odb` (SHA-256 41cdfcd9...) in 2,049 s. A clean `make signoff`
+  would run every stage again.
+- The block's hold margins on the hops between the spine and a lane (19 ps
+  from a lane output, 12 ps into a lane input) rest on the differences that
+  R21 showed between the block on the lane's views and flat timing. Their
+  cause inside the lane's timing view was not traced, and a lane built
+  again would need them measured again. Flat timing is the check: in R22
+  the hop into `u_lane2/u_rx.line_valid_q` keeps +0.5 ps at FF.
 - The staging SRAM has a typical view only, so every figure on its paths is
   an estimate.
 - The bench checks the generation bit of a memory read only where it knows
@@ -278,7 +291,7 @@ databases as they stand. Every file is copied from the stage that made it,
 except the shift-mode views and SDCs, which `flow/handoff_views.tcl` writes
 in one session per corner. The block's lane is compared by content with the
 list that the block's final stage writes, and the hand-off stops if they
-differ. The hand-off of R21 (the block of R21 and the lane of R18) was
+differ. The hand-off of R22 (the block of R22 and the lane of R18) was
 collected by `make handoff-views` from the databases of those runs. Every
 view was written, and the clock-arrival step passed (FLAT CLOCKS PASS).
 Its summary is `runs/clock_arrivals.rst`. The files are given in the
@@ -304,25 +317,37 @@ The partition abstract, its budgets and the integration notes are in
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`, whose figures are those of the
-table above: the lane of R18 and the block of R21. The lane passes
-sign-off, and the block does **not**, so the release is not signed off. `signoff run --release` was run on both levels on
-this commit's files and databases (`build/signoff/pce_lane.release11`,
-`build/signoff/pce.release11`), with these results:
+Release 1.2 is the commit tagged `v1.2`, whose figures are those of the
+table above: the lane of R18 and the block of R22. `signoff run --release`
+was run on both levels on this commit's files and databases
+(`build/signoff/pce_lane.release12`, `build/signoff/pce.release12`), with
+these results:
 
 | Level | Result of `--release` | Open |
 |---|---|---|
 | `pce_lane` | SIGNOFF PASS, 29 checks passed | none |
-| `pce` | SIGNOFF FAIL, 29 checks passed | routing |
+| `pce` | SIGNOFF PASS, 30 checks passed | none |
 
-Flat hold has had four attempts (R07, R10, R17, R21) and stays open with
-R21's figure, the best so far. The block's routing marker against the
-notch's obstruction was first seen in R19 and came back in R21 on another
-net; routing the net again did not remove it. `make signoff` from a clean
-clone, which rebuilds both levels (several hours), has not been run for
-this release, so the figures rest on the incremental builds named in each
-run record, and the lane's swap stage was run session by session with the
-committed script before its stamp was written (runs/r18_lane_threshold_swaps.rst).
+`signoff/pending` is empty, and flat timing, the flat clock report and the
+project's own checks pass on the same layouts
+(runs/r22_block_notch_walls_flat_hold.rst). `make signoff` in this
+checkout, with every stage of both levels up to date on this release's
+files, gave MAKE SIGNOFF PASS with 11 of 11 steps passed: both whole
+sign-off runs, flat timing, the flat clock report, the final-layout check,
+the cell shares, the lane's clock report, the scan shift of both routed
+levels and the four-state check.
+
+`make signoff` from a clean clone, which rebuilds both levels from
+synthesis, has not been run. By the stage times of R16 to R22 it takes over
+eight hours on this machine, most of it in the lane's tree, ECO and swap
+stages and the block's tree and route stages. The figures therefore rest on
+the incremental builds named in each run record, and the design is not
+signed off in the full sense of a clean rebuild.
+
+Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
+block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
+SIGNOFF FAIL on the block, whose routing held one marker against the
+notch.
 
 Release 1.0 is the commit tagged `v1.0`, with the lane of R16 and the block
 of R17. Its `--release` runs gave SIGNOFF FAIL on both levels, on the open
