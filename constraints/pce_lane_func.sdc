@@ -80,11 +80,15 @@ set_output_delay {*}$outside -max 420 $quad_outputs
 set_output_delay {*}$outside -min 0   $quad_outputs
 
 # Spine, registered at both ends. The minimum input delay is the spine's
-# earliest launch: its registers' clock-to-output at FF is at least 25 ps
-# (SDFHx1 at the lightest load, early derate), and the block's hold repair
-# keeps each hop at least this late against the lane's mean arrival.
+# earliest launch, 30 ps: its registers' clock-to-output at FF is at least
+# 25 ps (SDFHx1 at the lightest load, early derate), and the block's hold
+# repair keeps each hop at least this late against the lane's mean arrival.
+# It was 20 ps. A lane rebuilt from synthesis on those constraints then
+# missed hold at FF by 4.7 ps on 29 line inputs, whose delay cells had left
+# them about 1 ps of setup at SS, so 10 ps of the hop's hold delay moved to
+# the spine's side, where a register-to-pin hop has hundreds of ps to spare.
 set_input_delay  {*}$outside -max 714 $spine_inputs
-set_input_delay  {*}$outside -min 20  $spine_inputs
+set_input_delay  {*}$outside -min 30  $spine_inputs
 set_output_delay {*}$outside -max 714 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 

@@ -70,6 +70,6 @@ foreach port [all_inputs -no_clocks] {
 
 set_input_delay  {*}$outside -max 2000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    $edge_inputs
-set_input_delay  {*}$outside -min 20   $spine_inputs
+set_input_delay  {*}$outside -min 30   $spine_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]

@@ -125,5 +125,14 @@ R3   The spine's registers balanced to    serious   The spine's mean is matched 
      slows less from FF to SS than the              (specification, section 5.1).            across pass, lane-to-spine hold
      spine tree, and 1,820 quadrant                                                          -14.9 ps at FF is open
      inputs then miss hold.
+R4   The lane's spine-facing line inputs  serious   The lane's hold budget on its            the lane's whole sign-off and flat
+     close setup at SS and hold at FF               spine-facing inputs is 30 ps, and the    timing of the next full build from
+     with about 1 ps each (R18), so a               block's hold repair sets the rest of     synthesis (not yet run)
+     lane rebuilt from synthesis missed             each hop's delay on the spine side
+     hold at FF by 4.7 ps on 29 of them             (integration notes, section 2.4).
+     with no cell left to slow.
 ==== ==================================== ========= ======================================== ====================================
+
+R4 was not found by a review. It comes from the rebuild of release 1.2 from
+synthesis, and the change of the budget has had no review of its own.
 

@@ -114,13 +114,13 @@ Mode   Group   Ports                                         Input max Input min
 ====== ======= ============================================= ========= ========= ========== ==========
 func   quad    ``quad_rd_data`` in, ``quad_rd_cmd*`` and     500       0         420        0
                ``quad_wr_*`` out
-func   spine   ``line_*``, ``dst_*``, ``fill_*``,            714       20        714        0
+func   spine   ``line_*``, ``dst_*``, ``fill_*``,            714       30        714        0
                ``miss_*``, ``retire_*``, ``rst_n``
 func   scan    ``scan_en`` and ``scan_in`` in, ``scan_out``  445       0         445        0
                out
 shift  all     every port but ``clk``                        2000      -         2000       0
 shift  edge    ``quad_rd_data``, ``scan_en``, ``scan_in``    -         0         -          -
-shift  spine   every other input but ``clk``                 -         20        -          -
+shift  spine   every other input but ``clk``                 -         30        -          -
 ====== ======= ============================================= ========= ========= ========== ==========
 
 In functional mode the scan group binds no path. ``scan_en`` is held at 0,
@@ -133,14 +133,24 @@ other port.
 ------------------------------------------
 
 The minimum input delay of the ``spine`` group (section 2.3) is the hold
-budget of the lane, 20 ps. It is the earliest time after the mean clock
+budget of the lane, 30 ps. It is the earliest time after the mean clock
 arrival at which a new value can reach a spine-facing input pin. The spine
-can promise no more than the minimum clock-to-output of its register at FF
-plus the minimum delay of the hop to the lane pin. The clock-to-output of
-``SDFHx1_ASAP7_75t_L`` at FF is at least 26.8 ps at the lightest load and
-input slew of its table, or 25.5 ps with the 5% early derate, which leaves
-5 ps for a spine register that is clocked before the lanes' mean. The lane
-meets hold inside the budget.
+promises the minimum clock-to-output of its register at FF plus the
+minimum delay of the hop to the lane pin, which the block's hold repair
+sets. The clock-to-output of ``SDFHx1_ASAP7_75t_L`` at FF is at least
+26.8 ps at the lightest load and input slew of its table, or 25.5 ps with
+the 5% early derate, so the hop itself carries the rest. The lane meets
+hold inside the budget.
+
+The budget was 20 ps up to release 1.2. The lane of R18 met hold at FF on
+its line inputs with about 1 ps, and their setup at SS with about 1 ps,
+after the delay cells of its hold repair. The same lane rebuilt from
+synthesis on the files of release 1.2 missed hold at FF by 4.7 ps on 29
+``line_src`` and ``line_dst`` inputs, which its ECO could not repair within
+the setup margin and its swap stage could not slow. The budget therefore
+moves 10 ps of each hop's hold delay from the lane's side, where the line
+inputs have no setup to spare at SS, to the spine's side, where a hop from
+a register to a lane pin has several hundred ps of setup slack.
 
 The spine guarantees the budget as follows.
 

@@ -434,8 +434,8 @@ clock input.
 
 The spine-facing input registers have leaves and branches of their own and
 are set 15 ps ahead of the median at SS and at FF, whichever is later. Their
-hold budget is the spine's earliest launch of 20 ps after the mean, while
-their setup from the spine has about 150 ps to spare.
+hold budget is the spine's earliest launch of 30 ps after the mean, while
+their setup from the spine has about 150 ps to spare before hold repair.
 
 At the block a trunk of the project's own runs from the clock port up the
 spine and branches over equal lengths to the four lane clock pins. The
@@ -864,12 +864,16 @@ Hold is closed at the fast corner with the lane tree late against the spine.
 That is the case on the short hops from the spine's fill outputs to the north
 lanes, where a lane register clocked late can take the spine's next value.
 
-The lane's minimum input delay on its spine-facing ports is 20 ps, which is
+The lane's minimum input delay on its spine-facing ports is 30 ps, which is
 the part of the spine's launch that the lane counts on. A spine register's
 clock-to-output at FF is at least 25.5 ps (``SDFHx1_ASAP7_75t_L`` at the
-lightest load and input slew, with the 5% early derate). The block's hold
-repair adds delay on the spine side of a hop where the spine's clock runs
-early, and flat timing checks every such path. The lane's hold check
+lightest load and input slew, with the 5% early derate), and the block's
+hold repair adds the rest on the spine side of each hop, where a hop from a
+register to a lane pin has several hundred ps of setup slack. A lane input
+whose hold the lane would have to pad itself takes delay cells out of its
+150 ps of setup at SS, which the line inputs did not have (the budget was
+20 ps up to release 1.2; see the integration notes, section 2.4). Flat
+timing checks every such path. The lane's hold check
 against its reference register carries the OCV of both clock paths, about
 14 ps at FF, because the two share only the clock port.
 

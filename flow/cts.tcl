@@ -367,7 +367,7 @@ if {$step eq "tree"} {
     set size_step     12e-12
 
     # The input registers are set ahead of the mean, because their hold
-    # budget is only the earliest launch outside against the mean (20 ps
+    # budget is only the earliest launch outside against the mean (30 ps
     # from the spine, none from the quadrant), while their setup has 150 ps
     # or more to spare. In R15 the spine-facing ones spread from 25 ps
     # before to 17 ps after the mean at SS.

@@ -52,11 +52,11 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
 
 # Spine-facing ports: 889 - 25 ps uncertainty - 150 ps on the spine side;
-# at least 20 ps of the spine's launch at FF.
+# at least 30 ps of the spine's launch at FF, the rest of it set by the block's hold repair.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.020, 0.714]
+input_ns  = [0.030, 0.714]
 output_ns = [0.0, 0.714]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
@@ -81,7 +81,7 @@ load_ff   = 4
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.020, 2.0]
+input_ns  = [0.030, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4
