@@ -44,6 +44,8 @@ R21    pce        sign-off         +3.1         0.0          +1.1   0         1 
 R21    flat       flat timing      +2.1         0.0          -4.0   -         -     -                  r19
 R22    pce        sign-off         +9.2         0.0          +1.1   0         0     (87.5%)            r22
 R22    flat       flat timing      +2.1         0.0          +0.5   -         -     -                  r22
+R23    pce_lane   sign-off         -0.6         -0.6         -4.7   0         0     -                  r23
+R23    pce        final, = R22     -            -            -      0         0     -                  r23
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
@@ -56,7 +58,10 @@ obstruction; the rule deck on the merged layout passes in R17, R21 and R22. The
 flat rows are functional mode; in R17 shift mode missed setup by 1,129.8 ps
 on the scan enable, and in R21 it meets it by 1,546.8 ps. R20's row is its
 sign-off before the swap stage, and the swaps then closed its slack (a
-sign-off by hand, not in the table). The block's TNS of R07 is the flow's
+sign-off by hand, not in the table). R23 is release 1.2 built again from
+synthesis in clean clones: its lane row is the lane's whole sign-off, and
+its block, built on R18's lane, gave R22's databases stage by stage and
+was not signed off again. The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
 ``pce_lane_route.png`` (R18, M4 to M6) and ``pce_route.png`` (R22, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and

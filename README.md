@@ -11,23 +11,34 @@ in each lane.
 
 ![Routed block of R22 with its four lanes of R18, M4 to M8](runs/pce_route.png)
 
-Both levels pass sign-off. The lane `pce_lane` of R18 gives SIGNOFF PASS
-in its whole `signoff run` (28 checks passed, six not applicable) and in
-its `--release` run. The block `pce` of R22, assembled from that lane,
-gives SIGNOFF PASS in its whole run (29 checks passed) and in its
-`--release` run. Flat timing across both levels meets setup and hold in
-both modes at SS, TT and FF, and the project's own checks pass on the same
-layouts, so `signoff/pending` is empty, and `make signoff` passes on the
-builds in this checkout. The rebuild of every level from a clean clone has
-not been run, so the figures rest on the incremental builds named in each
-run record (see Release).
+The design is not signed off on this commit. Release 1.2 (tag `v1.2`) was
+signed off on incremental builds: the lane `pce_lane` of R18 gives SIGNOFF
+PASS in its whole `signoff run` (28 checks passed, six not applicable) and
+in its `--release` run, and the block `pce` of R22, assembled from that
+lane, gives SIGNOFF PASS in its whole run (29 checks passed) and in its
+`--release` run, with flat timing and the project's own checks passing on
+the same layouts. Release 1.2's files built again from synthesis in a
+clean clone (R23, runs/r23_rebuild_release12.rst) gave the block of R22
+exactly, on R18's lane, but a lane that fails sign-off on slack: hold
+-4.7 ps at FF on 28 spine-facing line inputs and setup -0.6 ps at SS on one
+of them. Release 1.2 is therefore not reproduced from a clean clone.
+
+Since then the lane's hold budget on its spine-facing inputs is 30 ps, not
+20 ps (see Status, R23). That change reaches both levels from synthesis,
+and no build of this commit's files has finished, so the figures below are
+those of release 1.2 and were not measured on this commit's constraints.
+`signoff/pending` is empty because no check of this commit's build has
+run, not because one has passed.
 
 ## Targets and results
 
-The targets of the specification are given against the measured results in
-the following table. Lane figures come from the whole sign-off run of R18
-(commit bc7259f) and block and flat figures from the runs of R22 (commit
-6f67b13, on the lane of R18) unless the row names another run. Figures
+The targets of the specification are given against the measured results of
+release 1.2 in the following table. Lane figures come from the whole
+sign-off run of R18 (commit bc7259f) and block and flat figures from the
+runs of R22 (commit 6f67b13, on the lane of R18) unless the row names
+another run. They were measured with a hold budget of 20 ps on the lane's
+spine-facing inputs, and the lane rebuilt from synthesis on the same files
+(R23) missed hold at FF by 4.7 ps and setup at SS by 0.6 ps. Figures
 that rest on the SRAM's typical-only view are estimates.
 
 | Target | Specification | Measured | Run |
@@ -198,6 +209,29 @@ TT and FF (hold +11.1, +8.3 and +0.5 ps), and the flat clocks, cell
 shares, channels and the scan shift of all 80 chains pass on the same
 layout.
 
+**Rebuild of release 1.2 (R23).** Release 1.2's files were built from
+synthesis in clean clones (runs/r23_rebuild_release12.rst). On the lane of
+R18, every stage of the block gave R22's database again, compared as DEF
+with the checkout path taken out, the merged GDS was equal by layout diff,
+and `make handoff` wrote clock arrival tables equal byte for byte to the
+hand-off's. The lane's stages were equal up to its tree; the tree stage's
+repair step then mirrored two cells differently from R16's recorded
+database, and repeated that result when run again on R16's tree, so the
+recorded database is not what the step gives today. From there the routed
+lane differed, its ECO left hold at FF at -2.2 ps and setup at SS at
+-22.5 ps, and its swap stage mended setup to -0.6 ps but not hold. Its
+whole sign-off gives SIGNOFF FAIL on slack alone: hold -4.7 ps at FF in
+both modes on 28 `line_src` and `line_dst` inputs, setup -0.6 ps at SS on
+`line_src[28]`. These inputs had closed R18 with about 1 ps at each end of
+their window between the spine's 20 ps launch at FF and their 150 ps at SS,
+and they were already RVT, so nothing was left to slow. The lane's minimum
+input delay on its spine-facing ports is now 30 ps in both modes, so that
+10 ps of each hop's hold delay is set by the block's hold repair on the
+spine's side, where the hops have several hundred ps of setup slack
+(commit 9f300dc; the integration notes, section 2.4). A full build of both
+levels on that budget has been started in a clean clone and has not
+finished.
+
 ## Known weaknesses
 
 - The budget's reference register shares only the clock port with a
@@ -216,7 +250,8 @@ layout.
 - The swap stages judge each corner alone and never move a cell back, so
   a swap for hold at FF can only be answered at SS by swapping other
   cells. The lane's line-source inputs keep about 1 ps at SS and at FF
-  after them (R18).
+  after them (R18), and in the rebuild of R23 the swap stage found no swap
+  on the 28 that missed hold at FF.
 - A router marker between a top-level wire and a lane's abstract on a
   layer without lane pins is listed apart by the block's ECO stage and not
   mended, because the abstract's obstruction reaches the lane edge while
@@ -254,13 +289,21 @@ layout.
   scheduler's grant, which depends on every entry's state, into every
   entry's dependency vector in the same cycle. This path missed setup at
   SS in R14 and R15, behind 134 ps of skew, and meets it in R16.
-- R21's tree, route, ECO and swap stages ran in a second checkout on the
-  same committed files, whose build folder was then taken as the main one,
-  and R22 was built from that folder's tree stage. The lane's swap stage of
-  R18 was first run session by session; `make pce_lane-swap`, run later in
-  a second checkout on R18's ECO database, wrote a byte-identical
-  `5_swap.odb` (SHA-256 41cdfcd9...) in 2,049 s. A clean `make signoff`
-  would run every stage again.
+- Release 1.2's figures come from incremental builds, and the lane does
+  not come out of a clean clone as R18 (R23): the tree stage's repair step
+  now mirrors two cells differently from R16's recorded database, for a
+  reason that was not found, and the rebuilt lane misses sign-off. The
+  block's stages are reproduced exactly on R18's lane.
+- The lane's closure on its spine-facing line inputs has no margin to
+  spare: R18 kept about 1 ps of hold at FF and of setup at SS on them, and
+  a rebuild that differed by two mirrored cells missed by 4.7 ps. The
+  30 ps budget of this commit is meant to widen that window and has not
+  yet been built.
+- Yosys names the result net of a function call after its source file, so
+  the netlists and databases hold the path of the checkout in one net name
+  (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
+  attributes. Two checkouts therefore never give byte-identical databases,
+  and R23 compared them as DEF with the path taken out.
 - The block's hold margins on the hops between the spine and a lane (19 ps
   from a lane output, 12 ps into a lane input) rest on the differences that
   R21 showed between the block on the lane's views and flat timing. Their
@@ -294,8 +337,10 @@ list that the block's final stage writes, and the hand-off stops if they
 differ. The hand-off of R22 (the block of R22 and the lane of R18) was
 collected by `make handoff-views` from the databases of those runs. Every
 view was written, and the clock-arrival step passed (FLAT CLOCKS PASS).
-Its summary is `runs/clock_arrivals.rst`. The files are given in the
-following table.
+Its summary is `runs/clock_arrivals.rst`. `make handoff` in a clean clone
+of release 1.2, with R18's lane copied into its build folder, built the
+block from synthesis and wrote every file, with clock arrival tables equal
+byte for byte to these (R23). The files are given in the following table.
 
 | File | Use |
 |---|---|
@@ -337,12 +382,22 @@ sign-off runs, flat timing, the flat clock report, the final-layout check,
 the cell shares, the lane's clock report, the scan shift of both routed
 levels and the four-state check.
 
-`make signoff` from a clean clone, which rebuilds both levels from
-synthesis, has not been run. By the stage times of R16 to R22 it takes over
-eight hours on this machine, most of it in the lane's tree, ECO and swap
-stages and the block's tree and route stages. The figures therefore rest on
-the incremental builds named in each run record, and the design is not
-signed off in the full sense of a clean rebuild.
+`make signoff` from a clean clone of release 1.2 was run in R23
+(runs/r23_rebuild_release12.rst). It built the lane from synthesis to its
+views in 10,875 s, beside a second build, and the lane's whole sign-off on
+that layout gave SIGNOFF FAIL on slack (hold -4.7 ps at FF on 28 line
+inputs, setup -0.6 ps at SS on one). The run was stopped in the block's
+tree stage, so its own sign-off steps never ran, and release 1.2 is not
+reproduced from a clean clone. In a second clean clone holding R18's lane,
+the block's stages gave R22 again exactly, in 70 minutes, and `make
+handoff` gave the recorded clock arrivals. Alone on the machine, a clean
+`make signoff` should take about six hours: the lane about 2.5, the block
+about 1.2 and the sign-off steps about 1.8 (their time in this checkout's
+`make signoff`).
+
+The commit after release 1.2 raises the lane's hold budget on its
+spine-facing inputs to 30 ps. No release has been made on it, since no
+build of its files has finished.
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
