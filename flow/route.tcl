@@ -180,6 +180,33 @@ if {$step eq "global"} {
     }
     estimate_parasitics -global_routing
 
+    # Hold of the paths from the lane's input ports, with the clock derates
+    # back. An input is timed against the mean clock arrival of a reference
+    # register, whose clock path shares only the clock port with that of
+    # the capturing register, so the OCV of both whole paths falls on its
+    # hold, which the passes above leave to their margins. In the first
+    # build on the 30 ps hold budget, u_stage.capture_data[233] held 16.7 ps
+    # at SS in the second pass, took no delay cell, and read -20.1 ps here.
+    # Every path from a register or an SRAM is false for hold in this pass
+    # alone, so only the paths from the ports are repaired, to the margin
+    # that detailed routing takes.
+    set launchers [concat [all_registers] [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]
+    set_false_path -hold -from $launchers
+    set port_before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set port_before [$inst getName] 1 }
+    sta::set_crpr_enabled 0
+    repair_timing -hold -hold_margin 8 -setup_margin 25 -max_utilization $max_repair_utilization -verbose
+    sta::set_crpr_enabled 1
+    unset_path_exceptions -hold -from $launchers
+    set list [open $build_dir/reports/hold_buffers_route.txt a]
+    set port_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $port_before [$inst getName]]} { puts $list [$inst getName]; incr port_cells }
+    }
+    close $list
+    puts "hold cells on input port paths: $port_cells"
+    detailed_placement
+
     # With the derates back, the slow corner was 63 ps short. A second setup
     # pass keeps them and leaves only reconvergence pessimism removal off,
     # so it errs on the safe side. Its nets are routed again by the next
