@@ -24,9 +24,11 @@ exactly, on R18's lane, but a lane that fails sign-off on slack: hold
 of them. Release 1.2 is therefore not reproduced from a clean clone.
 
 Since then the lane's hold budget on its spine-facing inputs is 30 ps, not
-20 ps (see Status, R23). That change reaches both levels from synthesis,
-and no build of this commit's files has finished, so the figures below are
-those of release 1.2 and were not measured on this commit's constraints.
+20 ps (see Status, R23), and the lane's route stage repairs the hold of its
+input ports' paths with the clock derates on (R24). These changes reach
+both levels from synthesis or from the lane's route stage, and no build of
+this commit's files has finished, so the figures below are those of
+release 1.2 and were not measured on this commit's constraints or flow.
 `signoff/pending` is empty because no check of this commit's build has
 run, not because one has passed.
 
@@ -228,9 +230,26 @@ and they were already RVT, so nothing was left to slow. The lane's minimum
 input delay on its spine-facing ports is now 30 ps in both modes, so that
 10 ps of each hop's hold delay is set by the block's hold repair on the
 spine's side, where the hops have several hundred ps of setup slack
-(commit 9f300dc; the integration notes, section 2.4). A full build of both
-levels on that budget has been started in a clean clone and has not
-finished.
+(commit 9f300dc; the integration notes, section 2.4).
+
+**Lane on the 30 ps budget (R24).** The first lane built from synthesis on
+the new budget, in a clean clone, missed hold after routing on about 450
+endpoints at each corner (-19.1 ps at SS, -13.6 ps at FF), more than the
+ECO takes, and was stopped (runs/r24_lane_hold_budget30.rst). The misses
+are the quadrant capture registers. Their inputs are timed against a
+reference register that shares only the clock port, so both clock paths'
+OCV falls on their hold, while the route stage's hold passes run without
+derates and leave it to a 16 ps margin. `u_stage.capture_data[233]` held
+16.7 ps at SS in the second pass, took no delay cell, and read -20.1 ps
+once the derates were back; in R18 and R23 the same registers had read
+under 16 ps there and taken delay cells. The global step now repairs the
+paths from the input ports once more with the derates on (commit
+d942925). Tried on R24's tree in the global step alone, it inserted 822
+delay cells, and the step's report went from hold -20.6 ps (TNS -6,990.9
+ps) at SS and -9.2 ps (TNS -1,890.4 ps) at FF to +3.4 ps (TNS 0) and -9.2
+ps (TNS -16.5 ps), with setup at SS at +12.9 ps before and after. The
+detailed route and later stages have not been run with it, and no block
+has been built on the new budget.
 
 ## Known weaknesses
 
@@ -262,7 +281,10 @@ finished.
   (setup -1.04 ns), and the route stage stopped at its own check.
 - The global route's hold repair runs with the clock derates at 1.0 and
   reconvergence pessimism removal off (it stalls the repair), so margins
-  stand in for the clock paths' OCV. A shift hop between two clock gates'
+  stand in for the clock paths' OCV. The input ports' paths carry the OCV
+  of two whole clock paths, 36.8 ps at SS on one quadrant input in R24,
+  and get a pass of their own with the derates on; the margin of 8 ps in
+  that pass has been tried in the global step only. A shift hop between two clock gates'
   branches needs more than the 8 ps that scan data pins get (R12).
 - The ECO stage routes the whole level again, which moves hold by a few ps
   on untouched endpoints; routing only the touched nets does not converge.
@@ -395,9 +417,10 @@ handoff` gave the recorded clock arrivals. Alone on the machine, a clean
 about 1.2 and the sign-off steps about 1.8 (their time in this checkout's
 `make signoff`).
 
-The commit after release 1.2 raises the lane's hold budget on its
-spine-facing inputs to 30 ps. No release has been made on it, since no
-build of its files has finished.
+The commits after release 1.2 raise the lane's hold budget on its
+spine-facing inputs to 30 ps and add the route stage's hold pass on the
+input ports' paths. No release has been made on them, since no build of
+their files has finished (R24 was stopped after its ECO).
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
