@@ -139,8 +139,8 @@ promises the minimum clock-to-output of its register at FF plus the
 minimum delay of the hop to the lane pin, which the block's hold repair
 sets. The clock-to-output of ``SDFHx1_ASAP7_75t_L`` at FF is at least
 26.8 ps at the lightest load and input slew of its table, or 25.5 ps with
-the 5% early derate, so the hop itself carries the rest. The lane meets
-hold inside the budget.
+the 5% early derate, so the hop itself carries the rest. The lane must
+meet hold inside the budget; no lane has yet been signed off on 30 ps.
 
 The budget was 20 ps up to release 1.2. The lane of R18 met hold at FF on
 its line inputs with about 1 ps, and their setup at SS with about 1 ps,
