@@ -36,35 +36,92 @@ endef
 # OPEN and PARTIAL exit with 0 too, but neither is a sign-off.
 signoff_run = set -o pipefail; signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) 2>&1 | tee /dev/stderr | tail -n 1 | grep -qE "^SIGNOFF PASS( |$$)"
 
-.PHONY: signoff signoff-checks own-checks-fail
+SIGNOFF_LANE_CHECKS  := signoff_pce_lane cell_shares_pce_lane clock_report_pce_lane scan_shift_pce_lane xcheck
+SIGNOFF_BLOCK_CHECKS := signoff_pce flat_timing flat_clocks final_layout cell_shares_pce scan_shift_pce
+SIGNOFF_CHECKS       := $(SIGNOFF_LANE_CHECKS) $(SIGNOFF_BLOCK_CHECKS)
+
+.PHONY: signoff signoff-checks signoff-lane-checks signoff-block-checks signoff-summary own-checks-fail \
+    $(addprefix check-,$(SIGNOFF_CHECKS))
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level is built to its GDS and views first. The lane's run must
-# come before the block's, whose levels check reads it.
-signoff: pce_lane-views-final pce-final pce-views-final
-	@$(MAKE) --no-print-directory signoff-checks
+# The lane's checks run beside the block's build, with their output held
+# until the build ends, and the block's checks then run side by side. The
+# block's run must follow the lane's, whose results its levels check reads.
+signoff: pce_lane-views-final
+	@mkdir -p $(SIGNOFF_LOGS)
+	@: > $(CHECK_RESULTS)
+	@$(MAKE) --no-print-directory signoff-lane-checks > $(SIGNOFF_LOGS)/lane_checks.out 2>&1 & \
+	lane=$$!; \
+	$(MAKE) --no-print-directory pce-final pce-views-final; \
+	build=$$?; \
+	wait $$lane; \
+	cat $(SIGNOFF_LOGS)/lane_checks.out; \
+	[ $$build -eq 0 ]
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_BLOCK_CHECKS)) signoff-block-checks
+	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@: > $(CHECK_RESULTS)
+	@$(MAKE) --no-print-directory signoff-lane-checks
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_BLOCK_CHECKS)) signoff-block-checks
+	@$(MAKE) --no-print-directory signoff-summary
+
+signoff-lane-checks: $(addprefix check-,$(SIGNOFF_LANE_CHECKS))
+
+signoff-block-checks: $(addprefix check-,$(SIGNOFF_BLOCK_CHECKS))
+
+# Lane
+check-signoff_pce_lane:
 	$(call check_step,signoff_pce_lane,$(call signoff_run,signoff/pce_lane.toml,build/signoff/pce_lane))
-	$(call check_step,signoff_pce,$(call signoff_run,signoff/pce.toml,build/signoff/pce))
-	$(call check_step,flat_timing,$(check_sta) scripts/flat_timing.tcl)
-	$(call check_step,flat_clocks,$(check_sta) scripts/flat_clocks.tcl)
-	$(call check_step,final_layout,LANE_DB=$(SIGNOFF_LANE_DB) $(check_openroad) scripts/check_final_layout.tcl)
+
+check-cell_shares_pce_lane:
 	$(call check_step,cell_shares_pce_lane,DB=$(SIGNOFF_LANE_DB) LEVEL=pce_lane BUILD_DIR=build/pce_lane $(check_openroad) scripts/cell_shares.tcl)
-	$(call check_step,cell_shares_pce,LANE_DB=$(SIGNOFF_LANE_DB) LEVEL=pce BUILD_DIR=build/pce $(check_openroad) scripts/cell_shares.tcl)
+
+check-clock_report_pce_lane:
 	$(call check_step,clock_report_pce_lane,DB=$(SIGNOFF_LANE_DB) LEVEL=pce_lane BUILD_DIR=build/pce_lane $(check_openroad) scripts/clock_report.tcl)
+
+check-scan_shift_pce_lane:
 	$(call check_step,scan_shift_pce_lane,scripts/scan_shift.sh pce_lane $(SIGNOFF_LANE_DB))
-	$(call check_step,scan_shift_pce,scripts/scan_shift.sh pce build/pce/6_final.odb)
+
+check-xcheck:
 	$(call check_step,xcheck,scripts/xcheck.sh)
+
+# Block
+check-signoff_pce:
+	$(call check_step,signoff_pce,$(call signoff_run,signoff/pce.toml,build/signoff/pce))
+
+check-flat_timing:
+	$(call check_step,flat_timing,$(check_sta) scripts/flat_timing.tcl)
+
+check-flat_clocks:
+	$(call check_step,flat_clocks,$(check_sta) scripts/flat_clocks.tcl)
+
+check-final_layout:
+	$(call check_step,final_layout,LANE_DB=$(SIGNOFF_LANE_DB) $(check_openroad) scripts/check_final_layout.tcl)
+
+check-cell_shares_pce:
+	$(call check_step,cell_shares_pce,LANE_DB=$(SIGNOFF_LANE_DB) LEVEL=pce BUILD_DIR=build/pce $(check_openroad) scripts/cell_shares.tcl)
+
+check-scan_shift_pce:
+	$(call check_step,scan_shift_pce,scripts/scan_shift.sh pce build/pce/6_final.odb)
+
+# Summary in a fixed order. A check with no result line counts as failed.
+signoff-summary:
 	@echo ""
 	@echo "Sign-off summary"
-	@cat $(CHECK_RESULTS)
-	@passed=$$(grep -c '^PASS' $(CHECK_RESULTS)); failed=$$(grep -c '^FAIL' $(CHECK_RESULTS)); \
+	@passed=0; failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    line=$$(grep -E "^(PASS|FAIL) +$$check " $(CHECK_RESULTS)); \
+	    case "$$line" in \
+	        PASS*) passed=$$((passed + 1)); echo "$$line" ;; \
+	        FAIL*) failed=$$((failed + 1)); echo "$$line" ;; \
+	        *) failed=$$((failed + 1)); printf 'FAIL %-20s no result\n' $$check ;; \
+	    esac; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	if [ "$$failed" -ne 0 ] || [ "$$passed" -eq 0 ]; then echo "MAKE SIGNOFF FAIL"; exit 1; fi; \
 	echo "MAKE SIGNOFF PASS"
