@@ -183,10 +183,30 @@ if {"setup" in $to_repair} {
     foreach inst $held { $inst setDoNotTouch 0 }
 }
 if {"hold" in $to_repair} {
+    # A TT or FF session sees the setup of its own corner alone, and a line
+    # input's delay cell costs there less than half of what it costs at SS.
+    # In the first build on the 30 ps spine budget the FF session took 300
+    # cells to its 10 ps margin, many of them on line inputs that held 4 to
+    # 10 ps already, and setup at SS fell from -4.2 ps on 2 endpoints to
+    # -26.3 ps on 68. A spine input whose hold is met at this corner is
+    # therefore false for hold in this session, and keeps the delay that the
+    # route stage gave it with the derates on.
+    set met_inputs {}
+    if {$corner ne "SS"} {
+        foreach port [all_inputs -no_clocks] {
+            set name [get_name $port]
+            if {[string match quad_* $name] || [string match scan_* $name]} continue
+            set path [lindex [find_timing_paths -from $port -path_delay min] 0]
+            if {$path ne "" && [get_property $path slack] >= 0} { lappend met_inputs $port }
+        }
+        log_line "[llength $met_inputs] spine inputs met for hold, left out of the repair"
+        if {[llength $met_inputs]} { set_false_path -hold -from $met_inputs }
+    }
     set names {}
     foreach inst [$block getInsts] { dict set names [$inst getName] 1 }
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
         -max_utilization $max_repair_utilization -verbose
+    if {[llength $met_inputs]} { unset_path_exceptions -hold -from $met_inputs }
     set file [open $build_dir/reports/hold_buffers_eco.txt a]
     foreach inst [$block getInsts] {
         if {![dict exists $names [$inst getName]]} { puts $file [$inst getName] }
