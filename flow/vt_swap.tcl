@@ -98,6 +98,28 @@ if {$step eq "clock"} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     set markers [regexp -all {violation type} [exec cat $build_dir/reports/5_swap_drc.rpt]]
+
+    # In R25 the router left 12 shorts and spacings between the rerouted
+    # branch and leaf nets and the signal wires beside them, unchanged over
+    # its last 50 iterations. Every net named in a marker then loses its
+    # wires and is routed again from its guides, up to three times.
+    for {set retry 0} {$markers && $retry < 3} {incr retry} {
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $build_dir/reports/5_swap_drc.rpt]] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            lappend names $name
+        }
+        set names [lsort -unique $names]
+        puts "router markers after the clock leaves: $markers, nets routed again: [join $names {, }]"
+        foreach name $names {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        tee -file $build_dir/reports/5_swap_route_retry_$retry.log \
+            [list detailed_route -output_drc $build_dir/reports/5_swap_drc.rpt -save_guide_updates -verbose 1]
+        set markers [regexp -all {violation type} [exec cat $build_dir/reports/5_swap_drc.rpt]]
+    }
     puts "router markers after the clock leaves: $markers"
     if {$markers} { error "$markers router markers after the clock leaves" }
     if {![design_is_routed]} { error "nets left unrouted after the clock leaves" }
