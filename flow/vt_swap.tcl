@@ -99,24 +99,22 @@ if {$step eq "clock"} {
     }
     set markers [regexp -all {violation type} [exec cat $build_dir/reports/5_swap_drc.rpt]]
 
-    # In R25 the router left 12 shorts and spacings between the rerouted
-    # branch and leaf nets and the signal wires beside them, unchanged over
-    # its last 50 iterations. Every net named in a marker then loses its
-    # wires and is routed again from its guides, up to three times.
-    for {set retry 0} {$markers && $retry < 3} {incr retry} {
-        set names {}
-        foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $build_dir/reports/5_swap_drc.rpt]] {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            lappend names $name
-        }
-        set names [lsort -unique $names]
-        puts "router markers after the clock leaves: $markers, nets routed again: [join $names {, }]"
-        foreach name $names {
-            set net [$block findNet $name]
+    # In R25 the router left 12 shorts and spacings between the branch and
+    # leaf nets and the signal wires of the input registers' column beside
+    # them, unchanged over its last 50 iterations and again after those
+    # nets had lost their wires. The level is then routed again from the
+    # start, as the ECO stage routes it, and the sessions below judge it.
+    if {$markers} {
+        puts "router markers after the clock leaves: $markers, every net routed again"
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            $net clearGuides
         }
-        tee -file $build_dir/reports/5_swap_route_retry_$retry.log \
+        pin_access
+        global_route -congestion_iterations 50 \
+            -congestion_report_file $build_dir/reports/5_swap_congestion_full.rpt -verbose
+        tee -file $build_dir/reports/5_swap_route_full.log \
             [list detailed_route -output_drc $build_dir/reports/5_swap_drc.rpt -save_guide_updates -verbose 1]
         set markers [regexp -all {violation type} [exec cat $build_dir/reports/5_swap_drc.rpt]]
     }
