@@ -251,6 +251,24 @@ ps (TNS -16.5 ps), with setup at SS at +12.9 ps before and after. The
 detailed route and later stages have not been run with it, and no block
 has been built on the new budget.
 
+**Lane on the 30 ps budget, ECO and swap stage (R25).** `make signoff` in
+a clean clone took the lane with the port hold pass through its route, with
+no marker, and the ECO (runs/r25_lane_eco_spine_inputs.rst). The ECO's FF
+session, which sees setup at FF alone, put 300 delay cells to its 10 ps
+margin, many of them on line inputs that already held, and setup at SS
+fell from -4.2 ps on 2 endpoints to -26.3 ps on 68 line inputs. Spine
+inputs whose hold is met at the session's corner are now false for hold
+during the TT and FF repairs (commit ab492a5). The ECO run again then
+left setup at SS at -4.1 ps on 2 endpoints and hold at +1.6 ps at FF,
++5.0 ps at TT and +14.7 ps at SS, with the setup misses left to the swap
+stage. That stage's first step, which gives the two far clock pins of
+`clkleaf_536` a leaf of their own and routes the three clock nets again,
+stopped on 12 router markers in the column of input registers along the
+east edge, which now holds the port hold pass's delay cells. Routing the
+nets of those markers again from their guides left the same 12, and the
+stage now routes the whole level again in that case (commit c6bad09). No
+swap, sign-off or block build on the 30 ps budget has finished.
+
 ## Known weaknesses
 
 - The budget's reference register shares only the clock port with a
@@ -289,7 +307,14 @@ has been built on the new budget.
 - The ECO stage routes the whole level again, which moves hold by a few ps
   on untouched endpoints; routing only the touched nets does not converge.
   Its FF session stands in for SS setup with a 70 ps setup margin, which
-  the spine-facing inputs did not have at SS in R16.
+  the spine-facing inputs did not have at SS in R16, and since R25 it
+  leaves out the spine inputs whose hold is met at its corner. A spine
+  input that misses hold at FF still gets delay cells whose cost at SS is
+  not seen in that session.
+- The swap stage's far clock leaves are added on the routed lane. When the
+  incremental route of their three nets is not clean, as in R25, the whole
+  level is routed again, which moves hold as the ECO's route does. That
+  fallback had not finished when this commit was made.
 - Placement's design repair builds high-fan-out select nets as chains of
   weak buffers, since neither Liberty nor the SDC limits fan-out (R12). The
   SRAM data selects and the fill buffer's read index are now copied in the
@@ -320,7 +345,7 @@ has been built on the new budget.
   spare: R18 kept about 1 ps of hold at FF and of setup at SS on them, and
   a rebuild that differed by two mirrored cells missed by 4.7 ps. The
   30 ps budget of this commit is meant to widen that window and has not
-  yet been built.
+  yet been built to sign-off (R25 reached the swap stage).
 - Yosys names the result net of a function call after its source file, so
   the netlists and databases hold the path of the checkout in one net name
   (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
@@ -415,12 +440,16 @@ the block's stages gave R22 again exactly, in 70 minutes, and `make
 handoff` gave the recorded clock arrivals. Alone on the machine, a clean
 `make signoff` should take about six hours: the lane about 2.5, the block
 about 1.2 and the sign-off steps about 1.8 (their time in this checkout's
-`make signoff`).
+`make signoff`). `make signoff` now runs the lane's checks beside the
+block's build and the block's checks side by side, which by those check
+times takes about 80 minutes off; no full run has been timed that way.
 
 The commits after release 1.2 raise the lane's hold budget on its
 spine-facing inputs to 30 ps and add the route stage's hold pass on the
-input ports' paths. No release has been made on them, since no build of
-their files has finished (R24 was stopped after its ECO).
+input ports' paths, the ECO's exclusion of met spine inputs and the swap
+stage's full reroute. No release has been made on them, since no build of
+their files has finished (R24 was stopped after its ECO, R25 in its swap
+stage).
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
