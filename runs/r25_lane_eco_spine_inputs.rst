@@ -111,3 +111,42 @@ port hold pass, which R18 and R23 did not have.
 route of the new leaves leaves a marker, every wire and guide is removed
 and the level is routed again from the start, as the ECO stage routes it.
 The later sessions of the swap stage then judge the new wires.
+
+The full route ended with no marker (``router markers after the clock
+leaves: 0``), and the swap sessions then read
+(``build/pce_lane/reports/5_swap.rpt``)::
+
+    SS  before  setup   -13.6 ps (19 endpoints), hold     9.2 ps (0 endpoints), slew 0
+    SS  after   setup     2.0 ps (0 endpoints), hold     9.2 ps (0 endpoints), slew 0
+    FF  before  setup    76.4 ps (0 endpoints), hold    -1.5 ps (1 endpoints), slew 0
+    FF  hold u_rx.line_dst_q[6]$_DFF_P_/D at -1.5 ps, no swap gains
+    TT  hold u_rx.line_dst_q[6]$_DFF_P_/D -2.0 to 0.1 ps: u_rx.line_dst_q\[6\]$_DFF_P_ SDFHx4_ASAP7_75t_L to SDFHx4_ASAP7_75t_R
+    FF  before  setup    76.4 ps (0 endpoints), hold    -1.8 ps (1 endpoints), slew 0
+    FF  hold u_rx.line_dst_q[6]$_DFF_P_/D at -1.8 ps, no swap gains
+    TT  after   setup    51.4 ps (0 endpoints), hold     0.1 ps (0 endpoints), slew 0
+
+The full route moved setup at SS from -4.1 ps to -13.6 ps (19 endpoints),
+which two swaps to LVT mended to +2.0 ps. It also moved the line input
+``u_rx.line_dst_q[6]`` to -1.5 ps of hold at FF, on a path that the ECO's
+FF session had left out because it held then, and that no swap to a
+slower cell helps once its register is RVT. Worst clock-pin slew at TT is
+35.0 ps.
+
+6. Not done
+===========
+
+* The swap stage took 4,075 s, the final stage 142 s and the views
+  132 s. The final stage's own report reads setup +2.0 ps at SS, hold
+  +9.4 ps at SS and -1.2 ps at FF (TNS -1.2 ps), no slew or capacitance
+  violation and 50.76% utilization. The run was stopped in the block's
+  power grid stage, with the lane's sign-off running beside it, so
+  neither level was signed off and no block was built on the 30 ps
+  budget.
+* ``u_rx.line_dst_q[6]`` misses hold at FF by 1.8 ps in the swap stage's
+  own reading. The spine inputs that the ECO leaves out keep no margin
+  against the whole-level routes that follow it (the ECO's own and the
+  swap stage's fallback), so a miss of this kind can come back on any of
+  them.
+* The detailed route of the route stage was resumed by hand at its detail
+  step (section 1); every later stage ran under ``make``.
+* Nothing in this record was checked with the sign-off command.

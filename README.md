@@ -266,8 +266,15 @@ stage. That stage's first step, which gives the two far clock pins of
 stopped on 12 router markers in the column of input registers along the
 east edge, which now holds the port hold pass's delay cells. Routing the
 nets of those markers again from their guides left the same 12, and the
-stage now routes the whole level again in that case (commit c6bad09). No
-swap, sign-off or block build on the 30 ps budget has finished.
+stage now routes the whole level again in that case (commit c6bad09).
+That route was clean, and the swap sessions then read setup +2.0 ps at SS,
+hold +0.1 ps at TT and hold -1.8 ps at FF on one line input
+(`u_rx.line_dst_q[6]`), which the ECO's FF session had left out because
+it held then and which no swap helps. The finished lane's own report
+reads setup +2.0 ps at SS and hold -1.2 ps at FF (one endpoint). The run
+was stopped in the block's power grid stage, with the lane's sign-off
+running beside it, so no lane sign-off or block build on the 30 ps budget
+has finished.
 
 ## Known weaknesses
 
@@ -313,8 +320,10 @@ swap, sign-off or block build on the 30 ps budget has finished.
   not seen in that session.
 - The swap stage's far clock leaves are added on the routed lane. When the
   incremental route of their three nets is not clean, as in R25, the whole
-  level is routed again, which moves hold as the ECO's route does. That
-  fallback had not finished when this commit was made.
+  level is routed again, which moves hold as the ECO's route does. In R25
+  that route was clean and moved one line input that the ECO had left out
+  to -1.5 ps of hold at FF, so the spine inputs that the ECO leaves out
+  keep no margin against the routes after it.
 - Placement's design repair builds high-fan-out select nets as chains of
   weak buffers, since neither Liberty nor the SDC limits fan-out (R12). The
   SRAM data selects and the fill buffer's read index are now copied in the
