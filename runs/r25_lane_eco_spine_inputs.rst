@@ -149,4 +149,12 @@ slower cell helps once its register is RVT. Worst clock-pin slew at TT is
   them.
 * The detailed route of the route stage was resumed by hand at its detail
   step (section 1); every later stage ran under ``make``.
-* Nothing in this record was checked with the sign-off command.
+* The lane's whole sign-off was running when the run was stopped. Its
+  slack check had ended, with 34 of 36 items passed and these two
+  failing (``build/own_checks/signoff/signoff_pce_lane.log``)::
+
+      fail hold/func/FF: -0.001823 ns (at least 0), line_dst[6] to u_rx.line_dst_q[6]$_DFF_P_/D; 1 of 14514 endpoints miss, by 0.001823 ns in all
+      fail hold/shift/FF: -0.001823 ns (at least 0), line_dst[6] to u_rx.line_dst_q[6]$_DFF_P_/D; 1 of 14614 endpoints miss, by 0.001823 ns in all
+
+  Setup at SS and hold at SS and TT passed in both modes. The checks that
+  had not ended (among them clocks, ir, lvs and record) have no result.

@@ -273,8 +273,10 @@ hold +0.1 ps at TT and hold -1.8 ps at FF on one line input
 it held then and which no swap helps. The finished lane's own report
 reads setup +2.0 ps at SS and hold -1.2 ps at FF (one endpoint). The run
 was stopped in the block's power grid stage, with the lane's sign-off
-running beside it, so no lane sign-off or block build on the 30 ps budget
-has finished.
+running beside it. That sign-off's slack check had ended and failed on
+this endpoint alone, hold -1.8 ps at FF in both modes (1 of 14,514
+endpoints); its other checks had not all ended, so no lane sign-off or
+block build on the 30 ps budget has finished.
 
 ## Known weaknesses
 
