@@ -9,7 +9,7 @@ source [file dirname [info script]]/common.tcl
 # Load, slow and fast corners
 # ----------------------------------------------------------------------------
 
-read_db $build_dir/5_swap.odb
+read_db $build_dir/5_hold.odb
 define_corners slow fast
 set flavours [kit_flavours [db_cell_names]]
 source $platform_dir/liberty_suppressions.tcl
@@ -42,8 +42,8 @@ if {![design_is_routed -verbose]} { lappend failures "nets left unrouted" }
 set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
 if {$antenna_nets != 0} { lappend failures "$antenna_nets nets with antenna violations" }
 
-# The swap stage keeps the report of the last detailed route of the database.
-set drc_report $build_dir/reports/5_swap_drc.rpt
+# The hold stage keeps the report of the last detailed route of the database.
+set drc_report $build_dir/reports/5_hold_drc.rpt
 if {![file exists $drc_report]} {
     lappend failures "no router DRC report"
 } else {
