@@ -100,22 +100,19 @@ pce_lane-swap: pce_lane-eco
 	    $(call swap_openroad,repair,SS) && $(call swap_openroad,repair,FF) && $(call swap_openroad,repair,TT) && \
 	    $(call swap_openroad,write,SS))
 
-# Hold endpoints that the swaps leave below margin at FF or TT get a delay
-# cell in place of a buffer on their path, where setup at SS allows it, and
-# only the nets on the resized cells are routed again. The routed result is
-# measured at each corner on its own extraction.
+# Hold endpoints that the swaps leave below margin at FF or TT get the next
+# faster twin of the branch or leaf buffers above their registers, where
+# setup at SS allows it. No wire changes.
 HOLD_THREADS := 6
-hold_openroad = LEVEL=pce_lane BUILD_DIR=$(BACKEND_DIR) FLOW_HOME=$(BACKEND_FLOW_HOME) HOLD_STEP=$(1) HOLD_CORNER=$(2) HOLD_FROM=$(3) \
-    openroad -no_init -no_splash -exit -threads $(HOLD_THREADS) flow/hold_resize.tcl
+hold_openroad = LEVEL=pce_lane BUILD_DIR=$(BACKEND_DIR) FLOW_HOME=$(BACKEND_FLOW_HOME) HOLD_STEP=$(1) HOLD_CORNER=$(2) \
+    openroad -no_init -no_splash -exit -threads $(HOLD_THREADS) flow/hold_clock.tcl
 
 pce_lane-hold: pce_lane-swap
 	$(call backend_stage,hold,$(BACKEND_DIR)/5_hold.odb,\
-	    $(BACKEND_DIR)/5_swap.odb flow/hold_resize.tcl $(BACKEND_COMMON),\
-	    $(call hold_openroad,start,FF,5_swap) && $(call hold_openroad,extract,FF,5_swap) && \
-	    $(call hold_openroad,find,FF,5_swap) && $(call hold_openroad,find,TT,5_swap) && \
-	    $(call hold_openroad,check,SS,5_swap) && $(call hold_openroad,write,SS,5_swap) && \
-	    $(call hold_openroad,extract,SS,5_hold) && $(call hold_openroad,measure,SS,5_hold) && \
-	    $(call hold_openroad,measure,FF,5_hold) && $(call hold_openroad,measure,TT,5_hold))
+	    $(BACKEND_DIR)/5_swap.odb $(BACKEND_DIR)/reports/5_swap_drc.rpt flow/hold_clock.tcl $(BACKEND_COMMON),\
+	    $(call hold_openroad,start,FF) && $(call hold_openroad,extract,FF) && \
+	    $(call hold_openroad,repair,FF) && $(call hold_openroad,repair,TT) && $(call hold_openroad,check,SS) && \
+	    $(call hold_openroad,measure,FF) && $(call hold_openroad,measure,TT) && $(call hold_openroad,write,SS))
 
 pce_lane-final: pce_lane-hold
 	$(call backend_stage,final,$(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.gds,\
