@@ -5,10 +5,10 @@
 
 source [file dirname [info script]]/common.tcl
 
-# An input register on a plain buffer branch of the tree clocks about 35 ps
-# before the gated registers' mean at SS and about 24 ps after it at FF,
-# because a clock gate's delay grows with the corner far more than a
-# buffer's. Its line input then has little room at either end: a delay cell
+# An input register on a plain buffer branch of the tree clocks about 23 ps
+# before the budget's reference register, which is gated, at SS and about
+# 22 ps after it at FF, because a clock gate's delay grows with the corner
+# far more than a buffer's. Its line input then has little room at either end: a delay cell
 # costs about 34 ps of setup at SS for 14 ps of hold at FF. Such an endpoint
 # gets the next faster twin of the branch or leaf buffers above its
 # register instead, which moves that register's clock earlier at every

@@ -1,0 +1,163 @@
+=====================================================
+R26 Lane hold stage and the block on the 30 ps budget
+=====================================================
+
+R26 continues ``make signoff`` in the clean clone of R25, brought forward
+to each commit below. Every lane stage up to the swap stage kept its stamp
+from R25, since its inputs had not changed, and the new hold stage starts
+from the swap stage's database.
+
+1. Cause
+========
+
+After the swap stage, ``u_rx.line_dst_q[6]`` read -1.8 ps of hold at FF
+and +35.8 ps of setup at SS. Its path is the port, the input buffer
+``input5450`` (BUFx2, RVT) and the register. A timing session on the
+swap stage's database and parasitics gave these clock paths:
+
+==================================== ================ ================
+Clock path, with the derates         SS (setup)       FF (hold)
+==================================== ================ ================
+budget reference (a gated register)  264.6 ps, late   131.1 ps, early
+``u_rx.line_dst_q[6]``               217.8 ps, early  168.4 ps, late
+==================================== ================ ================
+
+The budget's reference register sits behind a clock gate, whose delay is
+38.4 ps at SS and 14.8 ps at FF, while the input register hangs from two
+buffers (``clkbranch_537``, ``clkleaf_531``). Without the derates the
+input register clocks 22.8 ps before the reference at SS and 22.3 ps
+after it at FF. A delay cell costs about 34 ps at SS for 14 ps at FF, and
+no threshold swap on the data path helps once the register is RVT.
+
+2. Delay cell in place of the input buffer (commit 6fc88bb)
+===========================================================
+
+The first version of the stage exchanged the input buffer for HB1xp67,
+which is narrower and keeps the buffer's origin. Its sessions read hold
++1.4 ps at FF and 28.4 ps of setup through the buffer at SS. The nets on
+the cell were then routed again. The router stopped twice on pins
+without an access point (DRT-1231, the scan-enable pins of
+``u_tracker.g_entry[14].r_dst_loc[2]`` and ``g_entry[19]``), whose nets
+were routed again too, and ended with::
+
+    router markers after the resizes: 4
+    Error: hold_resize.tcl, 134 4 router markers after the resizes
+
+All four were M2 spacing markers against the root clock net
+``clknet_0_clk``, far from the resized cell, unchanged over the router's
+last iterations.
+
+3. Faster clock buffers above the register (commit 3104983)
+===========================================================
+
+The stage now gives the branch and leaf buffers above a short register
+their next faster twin (LVT to SLVT), which shares outline and pins, so
+no wire changes. It judges each corner in a session of its own on its own
+extraction, keeps the best swap for each endpoint, and at SS drops the
+last swaps while setup is below 2 ps and below the swap stage's figure.
+Its log (``build/pce_lane/reports/5_hold.rpt``) read::
+
+    FF  before  setup    76.4 ps (0 endpoints), hold    -1.8 ps (1 endpoints)
+    FF  hold u_rx.line_dst_q[6]$_DFF_P_/D -1.8 to 0.8 ps: clkbranch_537 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL
+    FF  hold u_rx.line_dst_q[6]$_DFF_P_/D 0.8 to 2.3 ps: clkleaf_531 BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL
+    FF  after   setup    76.4 ps (0 endpoints), hold     1.5 ps (0 endpoints)
+    TT  before  setup    53.8 ps (0 endpoints), hold     9.8 ps (0 endpoints)
+    SS  before  setup     8.3 ps (0 endpoints), hold    12.1 ps (0 endpoints)
+
+``clkbranch_537`` feeds four leaves of 16 input registers each. Their
+earlier clock also moved setup at SS from +2.0 to +8.3 ps, since the
+worst setup paths start at those registers. The stage took 243 s.
+
+The final stage's own report:
+
+=============== ========== ==========
+Final report    R25        R26
+=============== ========== ==========
+setup, SS       +2.0 ps    +7.6 ps
+hold, SS        +9.4 ps    +12.1 ps
+hold, FF        -1.2 ps    +1.6 ps
+utilization     50.76%     50.76%
+=============== ========== ==========
+
+4. Lane sign-off
+================
+
+The lane's whole sign-off ran beside the block's build
+(``build/own_checks/signoff/signoff_pce_lane.log``) and ended with::
+
+    PASS  slack        36 of 36 items passed, 132 s
+    PASS  clocks       10 of 10 items passed, 2599 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS pce_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its slack items, the same in func and shift mode:
+
+========== ============================ ===========================================
+Corner     Setup                        Hold
+========== ============================ ===========================================
+SS         +8.3 ps, ``line_src[6]``     +12.1 ps, a scan hop into tracker entry 17
+TT         +53.8 ps                     +9.8 ps, ``line_dst[6]``
+FF         +76.2 ps                     +1.5 ps, a scan hop into tracker entry 2
+========== ============================ ===========================================
+
+Static drop was 0.26% on VDD and 0.27% on VSS against 0.5%. The
+project's own checks on the same lane::
+
+    PASS slvt_share_pce_lane    2 of 35879 cells, 0.01 % against 32.0 %
+    PASS hold_buffers_pce_lane  6867 buffers, 412.5 of 5481.5 um2, 7.53 % against under 8.0 %
+    PASS insertion        242.3 ps against 300.0 ps inside the lane at SS
+    FAIL skew             83.9 ps against 80.0 ps over flops and SRAM clock pins at SS
+    SHIFT PASS
+    XCHECK PASS
+
+The earliest clock pins are 124 of the fill queue's input registers
+(``u_rx.g_queue``, 158.4 ps) and the latest 22 registers of tracker
+entry 0 (up to 242.3 ps). The clock report run on the swap stage's
+database gave the same 83.9 ps, with the same two ends, so the skew comes
+from the tree, the ECO and the swap stage of R24 and R25, not from the
+hold stage.
+
+5. Block
+========
+
+The block's stages ran again from the floorplan, since the lane's views
+had changed. Its route stage stopped at its own check::
+
+    [INFO GRT-0096] Final congestion report:
+    M6              343734         17399            5.06%             6 /  0 / 207
+    Total          2723849        686315           25.20%             7 /  3 / 214
+    slow  setup WNS    -911.1 ps
+    fast  hold WNS       -2.1 ps
+    Error: pce_route.tcl, 222 global route leaves setup at -1845.1 ps and hold at -416.8 ps
+
+R22's first global route had no overflow and M6 at 2.5% usage. The worst
+path of R26 is ``u_spine.u_fill_dist.input_data[198]`` to
+``g_buffer[2].data_q[198]``, whose register output drives 89.7 fF, so the
+net is detoured around the congestion. The overflow markers lie at
+y = 357 um, in the band under the notch floor.
+
+Hold cells of the tree stage, counted by the height of their placement:
+
+=================== ======= =======
+Rows                R22     R26
+=================== ======= =======
+whole block         2,796   3,579
+y = 320 to 340 um   214     388
+y = 340 to 360 um   288     673
+y = 360 um to top   289     294
+=================== ======= =======
+
+Of the cells between y = 320 and 364 um, 752 drive a block input buffer
+and 250 another hold cell in R26, against 478 and 58 in R22, so most of
+the new cells sit on the mesh inputs' paths. Hold at the FF corner on
+``mesh_fill_data[12]`` after the tree was +17.3 ps in R26 and +23.0 ps in
+R22 (placement parasitics). Why those paths take more cells on this lane
+was not found.
+
+6. Not done
+===========
+
+* The block was not built, so none of its checks, flat timing, the flat
+  clock report or the block's scan shift ran on this commit.
+* The lane's skew miss is open; no fix was tried.
+* No release was made.

@@ -24,13 +24,16 @@ exactly, on R18's lane, but a lane that fails sign-off on slack: hold
 of them. Release 1.2 is therefore not reproduced from a clean clone.
 
 Since then the lane's hold budget on its spine-facing inputs is 30 ps, not
-20 ps (see Status, R23), and the lane's route stage repairs the hold of its
-input ports' paths with the clock derates on (R24). These changes reach
-both levels from synthesis or from the lane's route stage, and no build of
-this commit's files has finished, so the figures below are those of
-release 1.2 and were not measured on this commit's constraints or flow.
-`signoff/pending` is empty because no check of this commit's build has
-run, not because one has passed.
+20 ps (see Status, R23), the lane's route stage repairs the hold of its
+input ports' paths with the clock derates on (R24), and a hold stage after
+the swap stage gives the clock buffers above a short register their faster
+twin (R26). In a clean clone of this commit's files the lane gives SIGNOFF
+PASS in its whole `signoff run` (28 checks passed, six not applicable), but
+its own clock report reads 83.9 ps of skew against 80 ps, and the block
+built on it stopped in its route stage, so no block check of this commit
+has run (R26, runs/r26_lane_hold_clock.rst). Both are open in
+`signoff/pending`. The first table below gives release 1.2's figures, and
+the second the lane of R26.
 
 ## Targets and results
 
@@ -68,9 +71,28 @@ that rest on the SRAM's typical-only view are estimates.
 | Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R18, R22 |
 | Routing | clean | lane and block clean; rule deck on the merged layout clean | R18, R22 |
 
+The lane of R26 (commit 3104983, whole sign-off and the project's own
+checks in the clean clone) gives the following figures against the lane's
+targets.
+
+| Target | Specification | Lane of R26 |
+|---|---|---|
+| Setup, SS, 5% OCV, extracted | 0 ps | +8.3 ps (`line_src[6]`) |
+| Hold, func and shift, SS / TT / FF | 0 ps | +12.1 / +9.8 / +1.5 ps |
+| Insertion delay inside the lane, SS | at most 300 ps | 242.3 ps |
+| Skew inside the lane, SS | at most 80 ps | **83.9 ps, missed** (fill queue registers at 158.4 ps to tracker entry 0 at 242.3 ps) |
+| Hold buffers | under 8% of standard-cell area | 7.53% (6,867 cells) |
+| SLVT share | at most 32% of cells | 2 of 35,879 cells |
+| Static IR drop inside the lane | 0.5% per rail | 0.26% VDD, 0.27% VSS |
+| Utilization | 52% | 50.76% (final stage's report) |
+| Scan chains | at most 500 flops, every chain shifts | 16 chains shift on the routed lane |
+| Routing | clean | 0 violations, 0 opens |
+
 ## Status
 
-`signoff/pending` is empty. The runs that led there are summarized below.
+`signoff/pending` lists the lane's skew in its own clock report and the
+block's checks, none of which ran on this commit's files (R26). The runs
+that led there are summarized below.
 
 **Lane (R12).** The chains keep the flops of one clock net together, and
 scan data pins keep the tree's 8 ps hold margin while data pins get 16 ps,
@@ -278,6 +300,31 @@ this endpoint alone, hold -1.8 ps at FF in both modes (1 of 14,514
 endpoints); its other checks had not all ended, so no lane sign-off or
 block build on the 30 ps budget has finished.
 
+**Lane hold stage and the block (R26).** The register of
+`u_rx.line_dst_q[6]` hangs from two plain buffers of the tree, while the
+budget's reference register sits behind a clock gate, whose delay grows
+with the corner far more than a buffer's. The input register therefore
+clocks 22.8 ps before the reference at SS and 22.3 ps after it at FF, and
+a delay cell (about 34 ps at SS for 14 ps at FF) costs more setup than the
+path has (runs/r26_lane_hold_clock.rst). A delay cell in place of the
+input buffer (commit 6fc88bb) read +1.4 ps at FF, but routing its nets
+again left 4 spacing markers on the root clock net. The new hold stage
+(`make pce_lane-hold`, commit 3104983) gives the branch and leaf buffers
+above such a register their faster twin, which keeps every wire: two
+buffers went from LVT to SLVT, and hold at FF came to +1.5 ps, with setup
+at SS at +8.3 ps. The lane's whole sign-off then gave SIGNOFF PASS with 28
+checks passed, and its cell shares and scan shift passed. Its clock report
+failed on skew, 83.9 ps against 80 ps, from the fill queue's input
+registers (158.4 ps) to tracker entry 0 (242.3 ps). The swap stage's
+database reads the same 83.9 ps, so the hold stage did not cause it. The
+block built on this lane stopped in its route stage: the first global
+route left 214 overflows, 207 of them on M6 in the band under the notch,
+and setup at -911.1 ps at SS on the fill distributor's nets, which its
+repairs took to -1,845.1 ps before the stage's own check stopped it. The
+tree stage had placed 3,579 hold cells (R22: 2,796), and those above
+y = 320 um, under and in the band, rose from 791 to 1,355, most of them on
+the mesh inputs' paths.
+
 ## Known weaknesses
 
 - The budget's reference register shares only the clock port with a
@@ -325,7 +372,13 @@ block build on the 30 ps budget has finished.
   level is routed again, which moves hold as the ECO's route does. In R25
   that route was clean and moved one line input that the ECO had left out
   to -1.5 ps of hold at FF, so the spine inputs that the ECO leaves out
-  keep no margin against the routes after it.
+  keep no margin against the routes after it. The hold stage mends such a
+  miss without a route by moving the register's branch and leaf buffers to
+  a faster twin, which moves the clock of every register under them (64 in
+  R26) and can only be done once per buffer.
+- Routing only the nets of a resized cell on the finished lane stopped on
+  pins without access points (DRT-1231) whose scan-enable nets were then
+  routed again, and left spacing markers on the root clock net (R26).
 - Placement's design repair builds high-fan-out select nets as chains of
   weak buffers, since neither Liberty nor the SDC limits fan-out (R12). The
   SRAM data selects and the fill buffer's read index are now copied in the
@@ -354,9 +407,17 @@ block build on the 30 ps budget has finished.
   block's stages are reproduced exactly on R18's lane.
 - The lane's closure on its spine-facing line inputs has no margin to
   spare: R18 kept about 1 ps of hold at FF and of setup at SS on them, and
-  a rebuild that differed by two mirrored cells missed by 4.7 ps. The
-  30 ps budget of this commit is meant to widen that window and has not
-  yet been built to sign-off (R25 reached the swap stage).
+  a rebuild that differed by two mirrored cells missed by 4.7 ps. On the
+  30 ps budget the lane of R26 passes sign-off with +1.5 ps of hold at FF
+  and +8.3 ps of setup at SS, after the hold stage.
+- The lane's skew is 83.9 ps at SS in R26, against 80 ps, between the fill
+  queue's input registers, which are early, and tracker entry 0. Moving the
+  early registers later costs hold on their fill inputs at FF, and moving
+  the late ones earlier costs setup on the tracker's paths at SS; neither
+  was tried.
+- The block on the 30 ps budget has about 560 more hold cells under the
+  notch than R22, and its global route overflows there (R26). The cause of
+  the extra cells on the mesh inputs' paths was not traced.
 - Yosys names the result net of a function call after its source file, so
   the netlists and databases hold the path of the checkout in one net name
   (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
@@ -457,10 +518,11 @@ times takes about 80 minutes off; no full run has been timed that way.
 
 The commits after release 1.2 raise the lane's hold budget on its
 spine-facing inputs to 30 ps and add the route stage's hold pass on the
-input ports' paths, the ECO's exclusion of met spine inputs and the swap
-stage's full reroute. No release has been made on them, since no build of
-their files has finished (R24 was stopped after its ECO, R25 in its swap
-stage).
+input ports' paths, the ECO's exclusion of met spine inputs, the swap
+stage's full reroute and the lane's hold stage. No release has been made
+on them: the lane of R26 passes its whole sign-off but misses skew in its
+own clock report, and the block built on it stopped in its route stage
+(R26).
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
@@ -531,7 +593,8 @@ simulation of both routed levels and the four-state check. It takes hours.
 where each must fail.
 
 Other targets: `make bench`, `make model`, `make xcheck`, `make place-lane`,
-`make place-pce`, `make pce_lane-swap` and `make pce_lane-views-final`
-(lane to its threshold swaps, GDS and views), `make pce-eco`, `make
+`make place-pce`, `make pce_lane-swap`, `make pce_lane-hold` and `make
+pce_lane-views-final` (lane to its threshold swaps, its hold stage, GDS and
+views), `make pce-eco`, `make
 pce-swap`, `make pce-final` and `make pce-views-final` (block to its ECO,
 threshold swaps, GDS and views).
