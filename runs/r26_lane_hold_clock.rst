@@ -149,10 +149,22 @@ y = 360 um to top   289     294
 
 Of the cells between y = 320 and 364 um, 752 drive a block input buffer
 and 250 another hold cell in R26, against 478 and 58 in R22, so most of
-the new cells sit on the mesh inputs' paths. Hold at the FF corner on
-``mesh_fill_data[12]`` after the tree was +17.3 ps in R26 and +23.0 ps in
-R22 (placement parasitics). Why those paths take more cells on this lane
-was not found.
+the new cells sit on the mesh inputs' paths. A timing session on each
+tree stage's database at FF (placement parasitics) gave for
+``mesh_fill_data[12]``:
+
+============================================ ========= =========
+Hold at FF after the tree                    R22       R26
+============================================ ========= =========
+budget reference register, early             254.7 ps  253.0 ps
+``u_spine.u_fill_dist.input_data[12]``, late 305.2 ps  312.1 ps
+difference                                   50.6 ps   59.1 ps
+slack after the tree's repair                +23.0 ps  +17.3 ps
+============================================ ========= =========
+
+The spine's mesh input register clocks 8.5 ps later against the reference
+than in R22, so each mesh input needs more hold delay. Why the block's
+tree places it later on this lane was not traced.
 
 6. Not done
 ===========

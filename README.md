@@ -416,8 +416,11 @@ the mesh inputs' paths.
   the late ones earlier costs setup on the tracker's paths at SS; neither
   was tried.
 - The block on the 30 ps budget has about 560 more hold cells under the
-  notch than R22, and its global route overflows there (R26). The cause of
-  the extra cells on the mesh inputs' paths was not traced.
+  notch than R22, and its global route overflows there (R26). The spine's
+  mesh input registers clock 8.5 ps later against the budget's reference
+  at FF than in R22 (`mesh_fill_data[12]` after the tree), so each mesh
+  input needs more hold delay; why the tree places them later on this lane
+  was not traced.
 - Yosys names the result net of a function call after its source file, so
   the netlists and databases hold the path of the checkout in one net name
   (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
