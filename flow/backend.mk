@@ -101,8 +101,9 @@ pce_lane-swap: pce_lane-eco
 	    $(call swap_openroad,write,SS))
 
 # Hold endpoints that the swaps leave below margin at FF or TT get the next
-# faster twin of the branch or leaf buffers above their registers, where
-# setup at SS allows it. No wire changes.
+# faster twin of the branch or leaf buffers above their registers, and the
+# leaves of the latest clock pins get theirs while the skew at SS is over
+# its target, where setup at SS allows it. No wire changes.
 HOLD_THREADS := 6
 hold_openroad = LEVEL=pce_lane BUILD_DIR=$(BACKEND_DIR) FLOW_HOME=$(BACKEND_FLOW_HOME) HOLD_STEP=$(1) HOLD_CORNER=$(2) \
     openroad -no_init -no_splash -exit -threads $(HOLD_THREADS) flow/hold_clock.tcl
@@ -111,7 +112,8 @@ pce_lane-hold: pce_lane-swap
 	$(call backend_stage,hold,$(BACKEND_DIR)/5_hold.odb,\
 	    $(BACKEND_DIR)/5_swap.odb $(BACKEND_DIR)/reports/5_swap_drc.rpt flow/hold_clock.tcl $(BACKEND_COMMON),\
 	    $(call hold_openroad,start,FF) && $(call hold_openroad,extract,FF) && \
-	    $(call hold_openroad,repair,FF) && $(call hold_openroad,repair,TT) && $(call hold_openroad,check,SS) && \
+	    $(call hold_openroad,repair,FF) && $(call hold_openroad,repair,TT) && $(call hold_openroad,skew,SS) && \
+	    $(call hold_openroad,check,SS) && \
 	    $(call hold_openroad,measure,FF) && $(call hold_openroad,measure,TT) && $(call hold_openroad,write,SS))
 
 pce_lane-final: pce_lane-hold

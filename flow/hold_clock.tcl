@@ -1,6 +1,6 @@
 # ============================================================================
 # hold_clock.tcl
-# Faster clock leaves for hold endpoints that the swaps leave
+# Faster clock leaves for short hold paths and the lane's skew
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -97,6 +97,7 @@ read_views $flavours $corner 0
 dict for {name entry} $swaps { replace_cell $name [get_lib_cells */[lindex $entry 1]] }
 read_spef $spef
 set ::clock_tree_built 1
+if {$step eq "skew"} { set ::timing_view 1 }
 read_constraints
 
 proc summary {label} {
@@ -176,6 +177,100 @@ if {$step eq "repair"} {
         log_line [format "hold %s %.1f to %.1f ps: %s %s to %s" $pin [sta::time_sta_ui $before] \
             [sta::time_sta_ui $best_slack] $name $master $twin]
     }
+    summary after
+    save_list
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Skew at SS
+# ----------------------------------------------------------------------------
+
+# The lane's skew over its flops and SRAM clock pins is held to 80 ps at
+# SS. While the spread is over the target, the leaves of the latest pins
+# get their faster twins, if the spread falls and setup stays above the
+# floor of the check below. In R26 the latest pins were the 22 registers
+# of tracker entry 0 on two leaves, 83.9 ps after the fill queue's.
+set skew_target 78.0
+
+# Each arrival is midway between the early and the late one, as in the
+# clock report and sign-off.
+proc clock_arrivals {} {
+    set arrivals {}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            set pin [$inst getName]/CLK
+        } elseif {$master eq $::sram_master} {
+            set pin [$inst getName]/clk
+        } else {
+            continue
+        }
+        set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
+        if {![dict exists $found clk]} { error "no clock arrival at $pin" }
+        lappend arrivals [list [expr {[lindex [dict get $found clk] 1] * 1e12}] $pin]
+    }
+    return [lsort -real -index 0 $arrivals]
+}
+
+proc spread {arrivals} {
+    return [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+}
+
+# The leaves of every pin later than the earliest plus the target move
+# together, since one leaf alone leaves its neighbours at the same arrival.
+proc late_leaves {arrivals} {
+    set limit [expr {[lindex $arrivals 0 0] + $::skew_target}]
+    set leaves {}
+    foreach entry [lreverse $arrivals] {
+        lassign $entry time pin
+        if {$time <= $limit} break
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+        foreach iterm [[[[$::block findInst $inst_name] findITerm $term_name] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [lsearch -exact $leaves [$iterm getInst]] < 0} { lappend leaves [$iterm getInst] }
+        }
+    }
+    return $leaves
+}
+
+if {$step eq "skew"} {
+    set floor [expr {min($setup_margin * 1e-12, [sta::worst_slack_cmd max])}]
+    set arrivals [clock_arrivals]
+    for {set round 0} {$round < 5 && [spread $arrivals] > $skew_target} {incr round} {
+        set moves {}
+        foreach leaf [late_leaves $arrivals] {
+            set master [[$leaf getMaster] getName]
+            if {![regexp {^clk(branch|leaf)_} [$leaf getName]] || [dict exists $swaps [$leaf getName]] ||
+                ![regexp {_ASAP7_75t_(R|L)$} $master -> tag]} {
+                log_line [format "skew %.1f ps, %s cannot move" [spread $arrivals] [$leaf getName]]
+                set moves {}
+                break
+            }
+            regsub {_ASAP7_75t_(R|L)$} $master [dict get {R _ASAP7_75t_L L _ASAP7_75t_SL} $tag] twin
+            lappend moves [list [$leaf getName] $master $twin]
+        }
+        if {![llength $moves]} break
+        foreach move $moves { replace_cell [lindex $move 0] [get_lib_cells */[lindex $move 2]] }
+        # The slack query brings the timing up to date before the arrivals
+        # are read.
+        set slack [sta::worst_slack_cmd max]
+        set trial [clock_arrivals]
+        set names [join [lmap move $moves {lindex $move 0}] {, }]
+        if {[spread $trial] > [spread $arrivals] - 0.1 || $slack < $floor} {
+            foreach move $moves { replace_cell [lindex $move 0] [get_lib_cells */[lindex $move 1]] }
+            log_line [format "skew %.1f ps, %s to the faster twin refused: skew %.1f ps, setup %.1f ps" \
+                [spread $arrivals] $names [spread $trial] [sta::time_sta_ui $slack]]
+            break
+        }
+        foreach move $moves {
+            lassign $move name master twin
+            dict set swaps $name [list $master $twin [lindex $trial end 1]]
+        }
+        log_line [format "skew %.1f to %.1f ps: %s to the faster twin, setup %.1f ps" [spread $arrivals] \
+            [spread $trial] $names [sta::time_sta_ui $slack]]
+        set arrivals $trial
+    }
+    log_line [format "skew %.1f ps, from %s to %s" [spread $arrivals] [lindex $arrivals 0 1] [lindex $arrivals end 1]]
     summary after
     save_list
     exit
