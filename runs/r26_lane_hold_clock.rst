@@ -163,8 +163,23 @@ slack after the tree's repair                +23.0 ps  +17.3 ps
 ============================================ ========= =========
 
 The spine's mesh input register clocks 8.5 ps later against the reference
-than in R22, so each mesh input needs more hold delay. Why the block's
-tree places it later on this lane was not traced.
+than in R22, so each mesh input needs more hold delay. The tree stage's
+own clock figures (``build/pce/logs/cts.log``) show the block's tree
+later at FF on this lane:
+
+============================================ ========= =========
+Tree stage, after the repair                 R22       R26
+============================================ ========= =========
+insertion at SS                              493.5 ps  495.1 ps
+insertion at FF                              311.8 ps  319.0 ps
+block skew at SS                             79.3 ps   84.2 ps
+block skew at FF                             47.7 ps   56.9 ps
+spine mean against the lanes' at SS          +15.5 ps  +17.6 ps
+spine mean against the lanes' at FF          -11.1 ps  -13.8 ps
+============================================ ========= =========
+
+Why the block's tree places the mesh input registers later on this lane
+was not traced.
 
 6. Not done
 ===========
