@@ -117,7 +117,41 @@ database gave the same 83.9 ps, with the same two ends, so the skew comes
 from the tree, the ECO and the swap stage of R24 and R25, not from the
 hold stage.
 
-5. Block
+5. Skew step (commit 168526d)
+=============================
+
+The hold stage got a session at SS that gives the leaves of every clock
+pin later than the earliest plus 78 ps their faster twin together, as long
+as the spread falls and setup stays above the check's floor. One leaf
+alone was refused on a first try, since the other leaf of tracker entry 0
+held pins at the same arrival. Its log read::
+
+    SS  skew 83.9 to 77.2 ps: clkleaf_154, clkleaf_151 to the faster twin, setup 8.4 ps
+    SS  before  setup     6.0 ps (0 endpoints), hold    12.1 ps (0 endpoints)
+    FF  before  setup    76.5 ps (0 endpoints), hold     1.5 ps (0 endpoints)
+    TT  before  setup    54.0 ps (0 endpoints), hold     9.9 ps (0 endpoints)
+
+The skew session times the lane with its clock port undriven, as the clock
+report does, and reads setup from the budgets it read at its start, so
+its 8.4 ps is the figure before the move; the check session after it,
+with the SDC read again, gives +6.0 ps. A trial that moved the eleven
+leaves of the fill queue's registers to RVT instead took hold at FF to
++0.1 ps and was not used.
+
+The lane's checks, run again on the new final layout::
+
+    SIGNOFF PASS pce_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS slvt_share_pce_lane    4 of 35879 cells, 0.01 % against 32.0 %
+    PASS hold_buffers_pce_lane  6867 buffers, 412.5 of 5481.5 um2, 7.53 % against under 8.0 %
+    PASS insertion        235.5 ps against 300.0 ps inside the lane at SS
+    PASS skew             77.2 ps against 80.0 ps over flops and SRAM clock pins at SS
+    SHIFT PASS
+    XCHECK PASS
+
+Sign-off's slack items read setup +6.0 ps at SS and hold +12.1 / +9.9 /
++1.5 ps at SS / TT / FF, in both modes.
+
+6. Block
 ========
 
 The block's stages ran again from the floorplan, since the lane's views
@@ -181,10 +215,16 @@ spine mean against the lanes' at FF          -11.1 ps  -13.8 ps
 Why the block's tree places the mesh input registers later on this lane
 was not traced.
 
-6. Not done
+The block was built a second time on the lane of section 5. Its tree
+stage read insertion 488.8 ps at SS and 316.2 ps at FF with 77.8 ps of
+block skew at SS, and its route stage stopped with the same figures as
+above (-911.1 ps after the first global route, -1,845.1 ps after repair,
+214 overflows).
+
+7. Not done
 ===========
 
-* The block was not built, so none of its checks, flat timing, the flat
-  clock report or the block's scan shift ran on this commit.
-* The lane's skew miss is open; no fix was tried.
+* The block was not built past its route stage, so none of its checks,
+  flat timing, the flat clock report or the block's scan shift ran on
+  this commit.
 * No release was made.

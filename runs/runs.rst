@@ -48,7 +48,8 @@ R23    pce_lane   sign-off         -0.6         -0.6         -4.7   0         0 
 R23    pce        final, = R22     -            -            -      0         0     -                  r23
 R24    pce_lane   ECO (refused)    +4.4         0.0          -19.1  0         0     -                  r24
 R25    pce_lane   final            +2.0         0.0          -1.2   0         0     (50.8%)            r25
-R26    pce_lane   sign-off         +8.3         0.0          +1.5   0         0     (50.8%)            r26
+R26.1  pce_lane   sign-off         +8.3         0.0          +1.5   0         0     (50.8%)            r26
+R26.2  pce_lane   sign-off         +6.0         0.0          +1.5   0         0     (50.8%)            r26
 R26    pce        global route     -911.1 (GR)  -59,669      -2.1   214       -     -                  r26
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
@@ -69,12 +70,13 @@ was not signed off again. R24's row is the ECO's reading of its routed
 lane, whose hold misses at SS, FF and TT were each over the 60 endpoints
 that the ECO takes. R25's row is the final stage's own report on the
 finished lane, which was not signed off (the swap stage's last session
-read -1.8 ps of hold at FF on the same endpoint). R26's lane row is its
-whole sign-off after the hold stage, and its block row the first global
+read -1.8 ps of hold at FF on the same endpoint). R26's lane rows are its
+whole sign-off after the hold stage (R26.1) and after its skew step
+(R26.2), and its block row the first global
 route of the block's route stage, whose repairs then took setup to
 -1,845.1 ps and hold to -416.8 ps before the stage stopped. The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
-``pce_lane_route.png`` (R18, M4 to M6) and ``pce_route.png`` (R22, M4 to
+``pce_lane_route.png`` (R26.2, M4 to M6) and ``pce_route.png`` (R22, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by the same script
 from the placed databases.

@@ -27,11 +27,11 @@ Since then the lane's hold budget on its spine-facing inputs is 30 ps, not
 20 ps (see Status, R23), the lane's route stage repairs the hold of its
 input ports' paths with the clock derates on (R24), and a hold stage after
 the swap stage gives the clock buffers above a short register their faster
-twin (R26). In a clean clone of this commit's files the lane gives SIGNOFF
-PASS in its whole `signoff run` (28 checks passed, six not applicable), but
-its own clock report reads 83.9 ps of skew against 80 ps, and the block
-built on it stopped in its route stage, so no block check of this commit
-has run (R26, runs/r26_lane_hold_clock.rst). Both are open in
+twin, for hold and for skew (R26). In a clean clone of this commit's
+files the lane gives SIGNOFF PASS in its whole `signoff run` (28 checks
+passed, six not applicable), and its own checks pass. The block built on
+it stopped in its route stage, so no block check of this commit has run
+(R26, runs/r26_lane_hold_clock.rst); those checks are open in
 `signoff/pending`. The first table below gives release 1.2's figures, and
 the second the lane of R26.
 
@@ -71,18 +71,18 @@ that rest on the SRAM's typical-only view are estimates.
 | Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,389 um2; block 222.97 x 384.21 um, 85,666 um2 | R18, R22 |
 | Routing | clean | lane and block clean; rule deck on the merged layout clean | R18, R22 |
 
-The lane of R26 (commit 3104983, whole sign-off and the project's own
+The lane of R26 (commit 168526d, whole sign-off and the project's own
 checks in the clean clone) gives the following figures against the lane's
 targets.
 
 | Target | Specification | Lane of R26 |
 |---|---|---|
-| Setup, SS, 5% OCV, extracted | 0 ps | +8.3 ps (`line_src[6]`) |
-| Hold, func and shift, SS / TT / FF | 0 ps | +12.1 / +9.8 / +1.5 ps |
-| Insertion delay inside the lane, SS | at most 300 ps | 242.3 ps |
-| Skew inside the lane, SS | at most 80 ps | **83.9 ps, missed** (fill queue registers at 158.4 ps to tracker entry 0 at 242.3 ps) |
+| Setup, SS, 5% OCV, extracted | 0 ps | +6.0 ps (`line_src[6]`) |
+| Hold, func and shift, SS / TT / FF | 0 ps | +12.1 / +9.9 / +1.5 ps |
+| Insertion delay inside the lane, SS | at most 300 ps | 235.5 ps |
+| Skew inside the lane, SS | at most 80 ps | 77.2 ps (83.9 ps before the hold stage's skew step) |
 | Hold buffers | under 8% of standard-cell area | 7.53% (6,867 cells) |
-| SLVT share | at most 32% of cells | 2 of 35,879 cells |
+| SLVT share | at most 32% of cells | 4 of 35,879 cells, all clock buffers |
 | Static IR drop inside the lane | 0.5% per rail | 0.26% VDD, 0.27% VSS |
 | Utilization | 52% | 50.76% (final stage's report) |
 | Scan chains | at most 500 flops, every chain shifts | 16 chains shift on the routed lane |
@@ -90,8 +90,8 @@ targets.
 
 ## Status
 
-`signoff/pending` lists the lane's skew in its own clock report and the
-block's checks, none of which ran on this commit's files (R26). The runs
+`signoff/pending` lists the block's checks, none of which ran on this
+commit's files (R26). The runs
 that led there are summarized below.
 
 **Lane (R12).** The chains keep the flops of one clock net together, and
@@ -315,9 +315,12 @@ buffers went from LVT to SLVT, and hold at FF came to +1.5 ps, with setup
 at SS at +8.3 ps. The lane's whole sign-off then gave SIGNOFF PASS with 28
 checks passed, and its cell shares and scan shift passed. Its clock report
 failed on skew, 83.9 ps against 80 ps, from the fill queue's input
-registers (158.4 ps) to tracker entry 0 (242.3 ps). The swap stage's
-database reads the same 83.9 ps, so the hold stage did not cause it. The
-block built on this lane stopped in its route stage: the first global
+registers (158.4 ps) to tracker entry 0 (242.3 ps), as on the swap
+stage's database. The hold stage now also gives the leaves of the latest
+pins their faster twin while the skew is over 78 ps (commit 168526d):
+the two leaves of tracker entry 0 went to SLVT, skew came to 77.2 ps and
+setup at SS to +6.0 ps, and the lane's sign-off and every own check of
+the lane passed again. The block built on this lane stopped in its route stage: the first global
 route left 214 overflows, 207 of them on M6 in the band under the notch,
 and setup at -911.1 ps at SS on the fill distributor's nets, which its
 repairs took to -1,845.1 ps before the stage's own check stopped it. The
@@ -410,11 +413,10 @@ the mesh inputs' paths.
   a rebuild that differed by two mirrored cells missed by 4.7 ps. On the
   30 ps budget the lane of R26 passes sign-off with +1.5 ps of hold at FF
   and +8.3 ps of setup at SS, after the hold stage.
-- The lane's skew is 83.9 ps at SS in R26, against 80 ps, between the fill
-  queue's input registers, which are early, and tracker entry 0. Moving the
-  early registers later costs hold on their fill inputs at FF, and moving
-  the late ones earlier costs setup on the tracker's paths at SS; neither
-  was tried.
+- The lane's skew is held to 80 ps by the hold stage, which moves the
+  leaves of the latest pins to a faster twin (77.2 ps in R26). The early
+  end, the fill queue's input registers, is left, since moving them later
+  costs hold on their fill inputs at FF (+0.1 ps in a trial on R26).
 - The block on the 30 ps budget has about 560 more hold cells under the
   notch than R22, and its global route overflows there (R26). The spine's
   mesh input registers clock 8.5 ps later against the budget's reference
@@ -523,9 +525,8 @@ The commits after release 1.2 raise the lane's hold budget on its
 spine-facing inputs to 30 ps and add the route stage's hold pass on the
 input ports' paths, the ECO's exclusion of met spine inputs, the swap
 stage's full reroute and the lane's hold stage. No release has been made
-on them: the lane of R26 passes its whole sign-off but misses skew in its
-own clock report, and the block built on it stopped in its route stage
-(R26).
+on them: the lane of R26 passes its whole sign-off and its own checks, but
+the block built on it stopped in its route stage (R26).
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
