@@ -132,9 +132,11 @@ held pins at the same arrival. Its log read::
     TT  before  setup    54.0 ps (0 endpoints), hold     9.9 ps (0 endpoints)
 
 The skew session times the lane with its clock port undriven, as the clock
-report does, and reads setup from the budgets it read at its start, so
-its 8.4 ps is the figure before the move; the check session after it,
-with the SDC read again, gives +6.0 ps. A trial that moved the eleven
+report does, and its setup did not show the move's cost (8.4 ps before
+and after), most likely because the port budgets' reference arrival is
+taken when the SDC is read. The check session after it, with the SDC read
+again, gives +6.0 ps, so the check session is the stage's real setup
+guard. A trial that moved the eleven
 leaves of the fill queue's registers to RVT instead took hold at FF to
 +0.1 ps and was not used.
 

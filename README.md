@@ -416,7 +416,10 @@ the mesh inputs' paths.
 - The lane's skew is held to 80 ps by the hold stage, which moves the
   leaves of the latest pins to a faster twin (77.2 ps in R26). The early
   end, the fill queue's input registers, is left, since moving them later
-  costs hold on their fill inputs at FF (+0.1 ps in a trial on R26).
+  costs hold on their fill inputs at FF (+0.1 ps in a trial on R26). The
+  skew session's own setup reading did not show the move's cost in R26
+  (8.4 ps, against 6.0 ps in the next session), so only the check session
+  after it guards setup.
 - The block on the 30 ps budget has about 560 more hold cells under the
   notch than R22, and its global route overflows there (R26). The spine's
   mesh input registers clock 8.5 ps later against the budget's reference
