@@ -223,6 +223,34 @@ block skew at SS, and its route stage stopped with the same figures as
 above (-911.1 ps after the first global route, -1,845.1 ps after repair,
 214 overflows).
 
+Trial on a copy of the flow: before the tree stage's hold repair, the 43
+leaves of the 418 registers fed from the mesh and tag pipeline inputs were
+moved from LVT to SLVT, to bring those registers' clock earlier against
+the reference. This change is not in the repository. It gave:
+
+====================================== ============= ================
+Block, lane of section 5               R26           trial
+====================================== ============= ================
+hold cells of the tree stage           3,579         4,095
+of them above y = 320 um               1,355         1,480
+first global route, overflow           214           0
+first global route, setup at SS        -911.1 ps     -36.5 ps
+first global route, hold at FF         -2.1 ps       -3.9 ps
+after the repairs, overflow            not reached   204 (188 on M6)
+after the repairs, setup at SS         -1,845.1 ps   -1,025.2 ps
+====================================== ============= ================
+
+The trial's tree-stage repair added more hold cells, also under the
+notch, and still its first global route was clean. The overflow of the
+band is therefore not in step with the number of cells there: a small
+change of placement moves the global route between none and about 200
+overflows at y = 355 um, and each overflow detours nets by hundreds of
+ps. In the trial the repairs after the first global route (20 long-wire
+buffers, setup repair on 321 endpoints, 145 hold cells, legalisation
+moving cells up to 23.2 um) were enough to bring the overflow back in the
+second global route. This is the failure that R17 met in two of three
+attempts.
+
 7. Not done
 ===========
 

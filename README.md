@@ -425,7 +425,11 @@ the mesh inputs' paths.
   mesh input registers clock 8.5 ps later against the budget's reference
   at FF than in R22 (`mesh_fill_data[12]` after the tree), so each mesh
   input needs more hold delay; why the tree places them later on this lane
-  was not traced.
+  was not traced. A trial with those registers' leaves on SLVT added still
+  more hold cells there, yet its first global route was clean, and the
+  repairs after it brought 204 overflows back (R26). The band's global
+  route is at the edge of capacity, and small changes of placement move
+  it between no overflow and about 200, with detours of up to 1 ns.
 - Yosys names the result net of a function call after its source file, so
   the netlists and databases hold the path of the checkout in one net name
   (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
