@@ -251,6 +251,18 @@ moving cells up to 23.2 um) were enough to bring the overflow back in the
 second global route. This is the failure that R17 met in two of three
 attempts.
 
+A second trial on a copy, with the repository's tree stage (3,579 hold
+cells, as in R26) and the route stage's layer adjustment at 0.05 instead
+of 0.10, gave no overflow in either global route: setup -31.1 ps and hold
+-1.7 ps at FF after the first, but setup -988.5 ps after the repairs. The
+worst path there is ``mesh_fill_data[190]`` to
+``u_spine.u_fill_dist.input_data[190]``, whose register stands 115 um
+south of its notch pin (y = 249 against 364 um, as in R22). The input
+buffer ``input4291`` drives 90.6 fF to the long-wire buffer ``wire9902``
+57 um away, so the second global route detours that net by several
+hundred um without reporting an overflow. Of the fill distributor's 256
+input registers, 60 lie below y = 300 um (R22: 58).
+
 7. Not done
 ===========
 

@@ -429,7 +429,10 @@ the mesh inputs' paths.
   more hold cells there, yet its first global route was clean, and the
   repairs after it brought 204 overflows back (R26). The band's global
   route is at the edge of capacity, and small changes of placement move
-  it between no overflow and about 200, with detours of up to 1 ns.
+  it between no overflow and about 200, with detours of up to 1 ns. With
+  less of each layer held back (0.05), a trial had no overflow in either
+  global route but still detoured a fill input net after the repairs
+  (setup -988.5 ps), from a notch pin to its register 115 um south.
 - Yosys names the result net of a function call after its source file, so
   the netlists and databases hold the path of the checkout in one net name
   (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
