@@ -33,13 +33,12 @@ set_max_transition $macro_pin_slew [current_design]
 set_wire_rc -clock -layers {M5 M6}
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
 # The spine column under the notch carries the mesh stop nets, the hold
-# buffers of the mesh inputs and the north lanes' fill pins, which the
-# lane of R06 gathers at its top. With a quarter of every layer held back
-# there, the global route overflowed by 8,923. With a tenth, 116 were left
-# in a few gcells under the notch floor, which are passed on to the
-# detailed router, so each global route allows congestion. The router's
-# markers are counted in the final stage.
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
+# buffers of the mesh inputs and the north lanes' fill pins. With a tenth
+# of every layer held back, the first global route of R26 left 214
+# overflows there, and with a twentieth none. Each global route allows
+# congestion, so that the few gcells left over go to the detailed router,
+# whose markers are counted in the final stage.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.05
 
 # The tree builder gives its root nets a double-spacing rule. Incremental
 # routing during repair then took such a net off an edge that it had never
@@ -121,10 +120,11 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     corner_report $build_dir/reports/5_route_global_before.rpt
 
-    # The repairs run on the parasitics of the first route, without
-    # incremental routing. Incremental hold repair took 25 minutes for 385
-    # buffers, and the incremental route after it overflowed (GRT-0116),
-    # where a fresh route of the same placement did not.
+    # The repairs and the legalization after them are routed incrementally,
+    # so the nets that they leave alone keep the first route. A fresh
+    # second route of R26 detoured fill input nets through the band under
+    # the notch without reporting an overflow, and setup fell from -31.1 ps
+    # to -988.5 ps at SS.
     #
     # Reconvergence pessimism removal stalls repair_timing, so it is off
     # while setup is repaired and the clock paths are left underated. The
@@ -135,6 +135,7 @@ if {$step eq "global"} {
     set setup_margin 15
     set hold_margin  8
     set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
+    global_route -start_incremental
     repair_design {*}$wire_limit
     sta::set_crpr_enabled 0
     foreach side {-early -late} {
@@ -200,11 +201,12 @@ if {$step eq "global"} {
     puts "notch band [notch_band]: [pad_notch_band] cells padded"
     detailed_placement
     check_placement -verbose
-    global_route \
-        -congestion_iterations 50 \
-        -allow_congestion \
-        -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt \
-        -verbose
+    # The incremental route writes its congestion to the first route's
+    # report, which is kept apart beforehand.
+    set first_report $build_dir/reports/5_route_congestion.rpt
+    file delete $build_dir/reports/5_route_congestion_first.rpt
+    if {[file exists $first_report]} { file rename $first_report $build_dir/reports/5_route_congestion_first.rpt }
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
 
     check_antennas -report_file $build_dir/reports/5_route_antennas_global.rpt
