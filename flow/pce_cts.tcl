@@ -705,7 +705,11 @@ sta::set_crpr_enabled 1
 # to a list, from which the cell shares are counted.
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set port_captures [port_input_captures]
+puts "clock pins capturing mesh and tag inputs: [llength $port_captures]"
+set_clock_uncertainty -hold $port_hold_uncertainty $port_captures
 repair_hold_in_two_passes $hold_margin
+unset_clock_uncertainty -hold $port_captures
 set hold_list [open $build_dir/reports/hold_buffers_cts.txt w]
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} { puts $hold_list [$inst getName] }

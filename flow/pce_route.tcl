@@ -120,11 +120,11 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     corner_report $build_dir/reports/5_route_global_before.rpt
 
-    # The repairs and the legalization after them are routed incrementally,
-    # so the nets that they leave alone keep the first route. A fresh
-    # second route of R26 detoured fill input nets through the band under
-    # the notch without reporting an overflow, and setup fell from -31.1 ps
-    # to -988.5 ps at SS.
+    # The repairs run on the parasitics of the first route, and the second
+    # route starts afresh. Routed incrementally, the repairs of R27 stopped
+    # on an edge usage of 65535 (GRT-0228), and where they went through,
+    # 128 gcells under the notch stayed over capacity and the detailed
+    # router stalled at about 7,600 markers.
     #
     # Reconvergence pessimism removal stalls repair_timing, so it is off
     # while setup is repaired and the clock paths are left underated. The
@@ -135,7 +135,6 @@ if {$step eq "global"} {
     set setup_margin 15
     set hold_margin  8
     set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
-    global_route -start_incremental
     repair_design {*}$wire_limit
     sta::set_crpr_enabled 0
     foreach side {-early -late} {
@@ -177,6 +176,9 @@ if {$step eq "global"} {
     puts "clock pins capturing lane outputs: [llength $captures], lane clock pins: [llength $lane_clocks]"
     set_clock_uncertainty -hold $lane_output_uncertainty $captures
     set_clock_uncertainty -hold $lane_input_uncertainty $lane_clocks
+    set port_captures [port_input_captures]
+    puts "clock pins capturing mesh and tag inputs: [llength $port_captures]"
+    set_clock_uncertainty -hold $port_hold_uncertainty $port_captures
 
     set block [ord::get_db_block]
     set before [dict create]
@@ -184,6 +186,7 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization -verbose
     unset_clock_uncertainty -hold $captures
     unset_clock_uncertainty -hold $lane_clocks
+    unset_clock_uncertainty -hold $port_captures
     set hold_list [open $build_dir/reports/hold_buffers_route.txt w]
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { puts $hold_list [$inst getName] }
@@ -201,12 +204,11 @@ if {$step eq "global"} {
     puts "notch band [notch_band]: [pad_notch_band] cells padded"
     detailed_placement
     check_placement -verbose
-    # The incremental route writes its congestion to the first route's
-    # report, which is kept apart beforehand.
-    set first_report $build_dir/reports/5_route_congestion.rpt
-    file delete $build_dir/reports/5_route_congestion_first.rpt
-    if {[file exists $first_report]} { file rename $first_report $build_dir/reports/5_route_congestion_first.rpt }
-    global_route -end_incremental -allow_congestion
+    global_route \
+        -congestion_iterations 50 \
+        -allow_congestion \
+        -congestion_report_file $build_dir/reports/5_route_congestion_repair.rpt \
+        -verbose
     estimate_parasitics -global_routing
 
     check_antennas -report_file $build_dir/reports/5_route_antennas_global.rpt

@@ -107,6 +107,29 @@ proc pad_notch_band {} {
     return $padded
 }
 
+# Hold of the mesh and tag inputs
+# The repairs keep 8 ps of hold margin above the constraints, because flat
+# timing reads the hops between the spine and a lane worse than the block
+# does on the lanes' views. A path from a mesh or tag input port to its
+# spine register passes no lane and times alike in both, so while hold is
+# repaired its capture clock pin carries no uncertainty, and the margin
+# stands for the constraints' 8 ps there. With the constraints' value as
+# well, the band under the notch of R26 held 712 hold cells (R22: 480) and
+# its global route overflowed.
+set port_hold_uncertainty 0
+
+# Clock pins of the registers that capture the mesh and tag input ports.
+proc port_input_captures {} {
+    set ports [get_ports {mesh_req_valid mesh_req_data* mesh_mrd_credit mesh_fill_valid mesh_fill_data* mesh_fill_tag* mesh_cpl_credit tag_rsp_*}]
+    set captures {}
+    foreach end [find_timing_paths -path_delay min -from $ports -group_path_count 100000 -endpoint_path_count 1] {
+        if {![regexp {^(.*)/[^/]+$} [get_full_name [$end pin]] -> inst]} continue
+        set clock [get_pins -quiet $inst/CLK]
+        if {[llength $clock]} { lappend captures [get_full_name $clock] }
+    }
+    return [get_pins [lsort -unique $captures]]
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
