@@ -39,8 +39,9 @@ define pce_stage
 	fi
 endef
 
+# $(call pce_openroad,SCRIPT[,THREADS])
 pce_openroad = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) \
-    openroad -no_init -no_splash -exit -threads $(PCE_THREADS) $(1)
+    openroad -no_init -no_splash -exit -threads $(if $(2),$(2),$(PCE_THREADS)) $(1)
 
 .PHONY: pce-cts pce-route pce-eco pce-swap pce-final pce-views-final
 
@@ -48,12 +49,14 @@ pce_openroad = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) \
 # Stages
 # ----------------------------------------------------------------------------
 
+# The tree stage's repairs run on one thread. With 6 threads, three runs
+# of them on one tree database gave three different databases (R27).
 pce-cts: pce-place
 	$(call pce_stage,cts,$(PCE_DIR)/5_cts.odb,\
 	    $(PCE_DIR)/4_place.odb flow/pce_cts.tcl $(PCE_COMMON),\
 	    CTS_STEP=tree $(call pce_openroad,flow/pce_cts.tcl) && \
-	    CTS_STEP=repair $(call pce_openroad,flow/pce_cts.tcl) && \
-	    CTS_STEP=shift $(call pce_openroad,flow/pce_cts.tcl) && \
+	    CTS_STEP=repair $(call pce_openroad,flow/pce_cts.tcl,1) && \
+	    CTS_STEP=shift $(call pce_openroad,flow/pce_cts.tcl,1) && \
 	    CTS_STEP=clocks $(call pce_openroad,flow/pce_cts.tcl))
 
 pce-route: pce-cts
