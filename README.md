@@ -30,10 +30,15 @@ the swap stage gives the clock buffers above a short register their faster
 twin, for hold and for skew (R26). In a clean clone of this commit's
 files the lane gives SIGNOFF PASS in its whole `signoff run` (28 checks
 passed, six not applicable), and its own checks pass. The block built on
-it stopped in its route stage, so no block check of this commit has run
-(R26, runs/r26_lane_hold_clock.rst); those checks are open in
-`signoff/pending`. The first table below gives release 1.2's figures, and
-the second the lane of R26.
+it stopped in its route stage (R26, runs/r26_lane_hold_clock.rst). With
+the mesh and tag inputs' hold repaired to the constraints' margin, which
+the band under the notch needs, the block now passes its global route with
+no overflow, setup -1.3 ps at SS and hold -0.2 ps at FF (R27,
+runs/r27_block_port_hold.rst). Its detailed route held 596 markers after 44 iterations when this
+commit landed (a trial on a copy: 10 after 52), so no block
+check of this commit has run; those checks are open in `signoff/pending`.
+The first table below gives release 1.2's figures, and the second the lane
+of R26.
 
 ## Targets and results
 
@@ -91,7 +96,7 @@ targets.
 ## Status
 
 `signoff/pending` lists the block's checks, none of which ran on this
-commit's files (R26). The runs
+commit's files (R27). The runs
 that led there are summarized below.
 
 **Lane (R12).** The chains keep the flops of one clock net together, and
@@ -328,6 +333,27 @@ tree stage had placed 3,579 hold cells (R22: 2,796), and those above
 y = 320 um, under and in the band, rose from 791 to 1,355, most of them on
 the mesh inputs' paths.
 
+**Block on the lane of R26 (R27).** The route stage's second global route,
+after the repairs, detoured fill input nets through the band under the
+notch. Neither a timing-critical share of nets in that route nor a repair
+after it helped, and routing the repairs incrementally either stopped on
+an edge usage of 65535 (GRT-0228) or left 128 gcells over capacity, where
+the detailed router stalled at about 7,600 markers
+(runs/r27_block_port_hold.rst). The cause is the mesh and tag inputs'
+hold. On the lane of R26 their registers clock at the spine's mean at FF
+instead of 5 ps before it, so the repair's cells rose from 480 to 712 in
+the band. A path from one of these ports to its spine register passes no
+lane, so the block's 8 ps of extra hold margin, which is there for the
+lane hops, is not needed on it: while hold is repaired, those 424 capture
+clock pins carry no uncertainty (commit 6f6151e). The band then holds 517
+hold cells, and the route stage, with a twentieth of each layer held back,
+routes with no overflow in both global routes (setup -1.3 ps at SS, hold
+-0.2 ps at FF). The detailed route converges more slowly than R22's, and
+when this commit landed it held 596 markers after 44 iterations in the
+clean clone and 10 after 52 in a trial on a copy, so no block check has
+run. The tree stage's repair steps gave a different database in each run
+with 6 threads, and now run on one thread, which repeats exactly.
+
 ## Known weaknesses
 
 - The budget's reference register shares only the clock port with a
@@ -353,9 +379,22 @@ the mesh inputs' paths.
   mended, because the abstract's obstruction reaches the lane edge while
   the lane's metal stays 0.54 um inside it. Sign-off's routing check counts
   it. R22 has none.
-- The global route's second pass after its repairs detoured single nets in
-  the band under the notch by about 100 um in two of three R17 attempts
-  (setup -1.04 ns), and the route stage stopped at its own check.
+- The band under the notch is at the edge of the global route's capacity.
+  The second global route after the repairs detoured single nets there by
+  about 100 um in two of three R17 attempts (setup -1.04 ns) and in R26
+  (-988.5 ps), without reporting an overflow, and the route stage stopped
+  at its own check. Routing the repairs incrementally instead stopped on an
+  edge usage of 65535 (GRT-0228) on one tree and left 128 gcells over
+  capacity on another, where the detailed router stalled (R27). The band's
+  hold cells decide it: 712 in R26 overflowed, 517 in R27 did not.
+- The mesh and tag inputs are repaired for hold to the constraints' own
+  margin, with none of the 8 ps that the block keeps elsewhere, so their
+  hold after routing rests on the route stage's second repair and the swap
+  stage (R27).
+- The block's tree stage does not repeat exactly. Two runs of its repair
+  steps on the same tree database (equal bytes) gave databases that differ
+  in the names and places of a few hold cells, and the route stages built
+  on them read setup -10.0 and -1.3 ps after the global route (R27).
 - The global route's hold repair runs with the clock derates at 1.0 and
   reconvergence pessimism removal off (it stalls the repair), so margins
   stand in for the clock paths' OCV. The input ports' paths carry the OCV
@@ -420,19 +459,14 @@ the mesh inputs' paths.
   skew session's own setup reading did not show the move's cost in R26
   (8.4 ps, against 6.0 ps in the next session), so only the check session
   after it guards setup.
-- The block on the 30 ps budget has about 560 more hold cells under the
-  notch than R22, and its global route overflows there (R26). The spine's
-  mesh input registers clock 8.5 ps later against the budget's reference
-  at FF than in R22 (`mesh_fill_data[12]` after the tree), so each mesh
-  input needs more hold delay; why the tree places them later on this lane
-  was not traced. A trial with those registers' leaves on SLVT added still
-  more hold cells there, yet its first global route was clean, and the
-  repairs after it brought 204 overflows back (R26). The band's global
-  route is at the edge of capacity, and small changes of placement move
-  it between no overflow and about 200, with detours of up to 1 ns. With
-  less of each layer held back (0.05), a trial had no overflow in either
-  global route but still detoured a fill input net after the repairs
-  (setup -988.5 ps), from a notch pin to its register 115 um south.
+- On the lane of R26 the spine's mesh and tag input registers clock about
+  5 ps later against the spine's mean at FF than in R22, for a reason that
+  was not traced, and the band under the notch took 712 hold cells
+  (R22: 480). With those inputs repaired to the constraints' margin it
+  holds 517 (R27). A trial with the registers' leaves on SLVT added still
+  more hold cells there (R26). The block's detailed route of R27 converges
+  slowly (596 markers after 44 iterations in the clean clone, 10 after 52
+  in a trial), where R22's reached 116 after four.
 - Yosys names the result net of a function call after its source file, so
   the netlists and databases hold the path of the checkout in one net name
   (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
@@ -534,9 +568,11 @@ times takes about 80 minutes off; no full run has been timed that way.
 The commits after release 1.2 raise the lane's hold budget on its
 spine-facing inputs to 30 ps and add the route stage's hold pass on the
 input ports' paths, the ECO's exclusion of met spine inputs, the swap
-stage's full reroute and the lane's hold stage. No release has been made
-on them: the lane of R26 passes its whole sign-off and its own checks, but
-the block built on it stopped in its route stage (R26).
+stage's full reroute, the lane's hold stage and the block's hold repair of
+the mesh and tag inputs to the constraints' margin. No release has been
+made on them: the lane of R26 passes its whole sign-off and its own
+checks, but the block built on it had not finished its detailed route
+when this commit landed (R27).
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
