@@ -59,11 +59,13 @@ pce-cts: pce-place
 	    CTS_STEP=shift $(call pce_openroad,flow/pce_cts.tcl,1) && \
 	    CTS_STEP=clocks $(call pce_openroad,flow/pce_cts.tcl))
 
+# The global step runs on 4 threads, with which two runs of it gave equal
+# databases, and the detailed step on 7.
 pce-route: pce-cts
 	$(call pce_stage,route,$(PCE_DIR)/5_route.odb,\
 	    $(PCE_DIR)/5_cts.odb flow/pce_route.tcl $(PCE_COMMON),\
-	    ROUTE_STEP=global $(call pce_openroad,flow/pce_route.tcl) && \
-	    ROUTE_STEP=detail $(call pce_openroad,flow/pce_route.tcl))
+	    ROUTE_STEP=global $(call pce_openroad,flow/pce_route.tcl,4) && \
+	    ROUTE_STEP=detail $(call pce_openroad,flow/pce_route.tcl,7))
 
 # The router's last few markers are mended on the routed database by
 # routing their signal nets again. With none left, the database passes on.

@@ -229,10 +229,15 @@ if {$step eq "global"} {
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The router stops after 40 iterations. In two builds of R27 the markers
+# stood at 13 and 140 after 40 iterations, and the next ones took up to
+# 29 minutes each for a few markers. The ECO stage routes the nets at
+# the markers that are left.
 detailed_route \
     -output_drc $build_dir/reports/5_route_drc.rpt \
     -output_maze $build_dir/reports/5_route_maze.log \
     -save_guide_updates \
+    -droute_end_iter 40 \
     -verbose 1
 
 check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
