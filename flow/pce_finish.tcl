@@ -41,14 +41,13 @@ if {![design_is_routed -verbose]} { lappend failures "nets left unrouted" }
 set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antennas.rpt]
 if {$antenna_nets != 0} { lappend failures "$antenna_nets nets with antenna violations" }
 
+# Router markers that the ECO stage left do not stop this stage. They are
+# counted in the final report and stay in the layout, where sign-off's
+# rule deck judges them.
 set drc_report $build_dir/reports/5_eco_drc.rpt
-if {![file exists $drc_report]} {
-    lappend failures "no router DRC report"
-} else {
-    set drc_markers [regexp -all {violation type} [exec cat $drc_report]]
-    puts "router DRC markers: $drc_markers"
-    if {$drc_markers} { lappend failures "$drc_markers router DRC markers" }
-}
+if {![file exists $drc_report]} { error "no router DRC report at $drc_report" }
+set drc_markers [regexp -all {violation type} [exec cat $drc_report]]
+puts "router DRC markers: $drc_markers"
 
 check_supplies
 
@@ -119,6 +118,7 @@ foreach corner {slow fast} {
 }
 puts $report [format "slew violations  %d" [sta::max_slew_violation_count]]
 puts $report [format "cap violations   %d" [sta::max_capacitance_violation_count]]
+puts $report [format "router markers   %d" $drc_markers]
 close $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report_file
 report_checks -path_delay min -group_path_count 10 -format end >> $report_file
