@@ -128,7 +128,7 @@ if {!$markers} {
 # ----------------------------------------------------------------------------
 
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.05
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
 set round 0
 foreach window $windows {
     incr round

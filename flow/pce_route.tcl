@@ -35,10 +35,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_rout
 # The spine column under the notch carries the mesh stop nets, the hold
 # buffers of the mesh inputs and the north lanes' fill pins. With a tenth
 # of every layer held back, the first global route of R26 left 214
-# overflows there, and with a twentieth none. Each global route allows
+# overflows there. Once the mesh inputs' hold repair kept to the
+# constraints' margin (R27), a tenth left none. With a twentieth the
+# detailed router of R27 still held 140 markers after 40 iterations and
+# that of R28 537 after 27, so a tenth is held back again. Each global route allows
 # congestion, so that the few gcells left over go to the detailed router,
 # whose markers are counted in the final stage.
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.05
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
 
 # The tree builder gives its root nets a double-spacing rule. Incremental
 # routing during repair then took such a net off an edge that it had never
