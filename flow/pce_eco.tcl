@@ -19,8 +19,10 @@ if {![file exists $drc_in]} { error "no router DRC report at $drc_in" }
 # abstract, whose obstructions reach its edge on every layer that it uses.
 # On the layers without lane pins (M1, M2, M3 and M5) the lane's own metal
 # stays 0.54 um inside that edge, its core margin, so such a marker is not
-# a fault of the drawn layout. It is listed apart and left to the rule
-# deck on the merged layout.
+# a fault of the drawn layout. Sign-off's routing check reads the abstract
+# too and counts it (R17), so its nets are routed again with the others.
+# One that is left is listed apart, for the rule deck on the merged
+# layout.
 proc split_markers {file} {
     set lanes {}
     set others {}
@@ -115,7 +117,7 @@ proc write_file {name text} {
     puts -nonewline $stream $text
     close $stream
 }
-if {!$markers} {
+if {!$markers && !$lane_count} {
     write_file $abstract_report $lane_markers
     set stream [open $drc_out w]
     close $stream
@@ -132,9 +134,9 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
 set round 0
 foreach window $windows {
     incr round
-    set nets [nets_at_markers $report $window]
-    if {![llength $nets]} { error "$markers markers name no signal net to route again" }
-    puts "round $round: $markers markers, [llength $nets] signal nets within $window um routed again"
+    set nets [nets_at_markers $report$lane_markers $window]
+    if {![llength $nets]} { error "[expr {$markers + $lane_count}] markers name no signal net to route again" }
+    puts "round $round: $markers markers and $lane_count against a lane's abstract, [llength $nets] signal nets within $window um routed again"
     global_route -start_incremental -allow_congestion
     foreach net $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -148,8 +150,9 @@ foreach window $windows {
     lassign [split_markers $drc_out] round_lane_markers report
     set lane_markers $round_lane_markers
     set markers [regexp -all {violation type} $report]
-    puts "round $round: router markers after it: $markers, [regexp -all {violation type} $round_lane_markers] against a lane's abstract"
-    if {!$markers} break
+    set lane_count [regexp -all {violation type} $lane_markers]
+    puts "round $round: router markers after it: $markers, $lane_count against a lane's abstract"
+    if {!$markers && !$lane_count} break
 }
 
 # Markers that are still left after the last round stay in the report,
@@ -159,4 +162,4 @@ write_file $abstract_report $lane_markers
 write_file $drc_out $report
 if {![design_is_routed -verbose]} { error "nets are left unrouted" }
 save_stage 5_eco
-puts "router markers left after $round rounds: $markers"
+puts "router markers left after $round rounds: $markers, $lane_count against a lane's abstract"
