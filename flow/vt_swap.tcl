@@ -349,55 +349,7 @@ proc mend {min_max margin faster {through {}}} {
 set setup_margin 2
 set hold_margin  1
 
-# Sign-off holds every pin to its Liberty slew limit. A long net that the
-# route stage's second global route took round the band under the notch
-# can end over it (R28: 65 pins of one net at SS on global-route
-# parasitics), and its driver then gets its faster twin, one step a round.
-proc slew_violators {} {
-    tee -variable text -quiet {report_check_types -max_slew -violators}
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} { lappend pins $name }
-    }
-    if {[llength $pins] != [sta::max_slew_violation_count]} {
-        error "slew report lists [llength $pins] pins for [sta::max_slew_violation_count] violations"
-    }
-    return $pins
-}
-
-proc mend_slew {} {
-    for {set round 0} {$round < 2} {incr round} {
-        set drivers {}
-        foreach name [slew_violators] {
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} { set pin [get_ports $name] }
-            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-                set inst [sta::sta_to_db_inst [$driver instance]]
-                if {$inst ni $drivers} { lappend drivers $inst }
-            }
-        }
-        set moved 0
-        foreach inst $drivers {
-            set name [$inst getName]
-            set master [[$inst getMaster] getName]
-            if {[clock_cell $inst] || [flavour $master] eq ""} continue
-            set next [dict get $::faster_step [flavour $master]]
-            if {$next eq "" || [$::db findMaster [twin $master $next]] eq "NULL"} continue
-            if {[dict exists $::swaps $name] && [lindex [dict get $::swaps $name] 1] ne "faster"} continue
-            replace_cell $name [get_lib_cells */[twin $master $next]]
-            dict set ::swaps $name [list [twin $master $next] faster]
-            log_line [format "slew: %s %s to %s" $name $master [twin $master $next]]
-            incr moved
-        }
-        if {!$moved} break
-    }
-    log_line [format "slew violations after the swaps: %d" [sta::max_slew_violation_count]]
-}
-
-if {$corner eq "SS"} {
-    if {[sta::max_slew_violation_count]} { mend_slew }
-    mend max $setup_margin 1
-}
+if {$corner eq "SS"} { mend max $setup_margin 1 }
 mend min $hold_margin 0
 
 # Hold between the spine and a lane reads worse in flat timing than on the
