@@ -75,14 +75,15 @@ pce-eco: pce-route
 	    $(call pce_openroad,flow/pce_eco.tcl))
 
 # The last few endpoints are mended by RVT and LVT swaps on the routed
-# wires, one corner a session, as in the lane's swap stage.
+# wires, one corner a session, as in the lane's swap stage. Drivers of
+# pins over their slew limit get their faster twin first.
 pce_swap = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) SWAP_FROM=5_eco SWAP_SLVT=1 SWAP_STEP=$(1) SWAP_CORNER=$(2) \
     openroad -no_init -no_splash -exit -threads $(PCE_THREADS) flow/vt_swap.tcl
 
 pce-swap: pce-eco
 	$(call pce_stage,swap,$(PCE_DIR)/5_swap.odb,\
-	    $(PCE_DIR)/5_eco.odb flow/vt_swap.tcl $(PCE_COMMON),\
-	    $(call pce_swap,extract,SS) && $(call pce_swap,start,SS) && \
+	    $(PCE_DIR)/5_eco.odb flow/vt_swap.tcl flow/pce_swap_slew.tcl $(PCE_COMMON),\
+	    $(call pce_swap,extract,SS) && $(call pce_swap,start,SS) && $(call pce_openroad,flow/pce_swap_slew.tcl) && \
 	    $(call pce_swap,repair,SS) && $(call pce_swap,repair,FF) && $(call pce_swap,repair,TT) && \
 	    $(call pce_swap,repair,SS) && $(call pce_swap,repair,FF) && $(call pce_swap,repair,TT) && \
 	    $(call pce_swap,write,SS))
