@@ -51,8 +51,10 @@ R25    pce_lane   final            +2.0         0.0          -1.2   0         0 
 R26.1  pce_lane   sign-off         +8.3         0.0          +1.5   0         0     (50.8%)            r26
 R26.2  pce_lane   sign-off         +6.0         0.0          +1.5   0         0     (50.8%)            r26
 R26    pce        global route     -911.1 (GR)  -59,669      -2.1   214       -     -                  r26
-R27.t  pce        detailed route   -10.0 (GR)   -54.2        -1.5   0         10      -                  r27
-R27    pce        detailed route   -1.3 (GR)    -1.3         -0.2   0         596     -                  r27
+R27.t  pce        detailed route   -10.0 (GR)   -54.2        -1.5   0         10    -                  r27
+R27    pce        detailed route   -1.3 (GR)    -1.3         -0.2   0         596   -                  r27
+R28a   pce        detailed route   -11.3 (GR)   -24.7        +0.1   0         3,911 -                  r28
+R28    pce        ECO              +8.3 (GR)    0.0          -9.6   0         3     -                  r28
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
@@ -79,7 +81,10 @@ route of the block's route stage, whose repairs then took setup to
 -1,845.1 ps and hold to -416.8 ps before the stage stopped. R27's rows are
 the second global route of the route stage, after its repairs, with the
 detailed router's marker count at the iteration reached when the session
-ended: R27.t on a copy of the flow, R27 in the clean clone. The block's TNS of R07 is the flow's
+ended: R27.t on a copy of the flow, R27 in the clean clone. R28a and R28
+give the second global route too, R28a with the detailed router's count
+when it was stopped and R28 with the ECO stage's count after its first
+round. The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
 ``pce_lane_route.png`` (R26.2, M4 to M6) and ``pce_route.png`` (R22, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and

@@ -27,18 +27,19 @@ Since then the lane's hold budget on its spine-facing inputs is 30 ps, not
 20 ps (see Status, R23), the lane's route stage repairs the hold of its
 input ports' paths with the clock derates on (R24), and a hold stage after
 the swap stage gives the clock buffers above a short register their faster
-twin, for hold and for skew (R26). In a clean clone of this commit's
+twin, for hold and for skew (R26). In clean clones of this commit's lane
 files the lane gives SIGNOFF PASS in its whole `signoff run` (28 checks
-passed, six not applicable), and its own checks pass. The block built on
-it stopped in its route stage (R26, runs/r26_lane_hold_clock.rst). With
-the mesh and tag inputs' hold repaired to the constraints' margin, which
-the band under the notch needs, the block now passes its global route with
-no overflow, setup -1.3 ps at SS and hold -0.2 ps at FF (R27,
-runs/r27_block_port_hold.rst). Its detailed route held 596 markers after 44 iterations when this
-commit landed (a trial on a copy: 10 after 52), so no block
-check of this commit has run; those checks are open in `signoff/pending`.
-The first table below gives release 1.2's figures, and the second the lane
-of R26.
+passed, six not applicable) and in its `--release` run, and its own checks
+pass (R28). The block built on it now routes with a tenth of each layer
+held back, as R22 did: its global route had no overflow (setup +8.3 ps at
+SS, hold -9.6 ps at FF on one fill input), and its detailed route ended
+with 2 markers after 40 iterations, which the ECO stage's two rounds left
+at 4 (R28, runs/r28_block_route_tenth.rst). Three of them lie on M3 in the
+band under the notch, in the 0.1 um gap between the via pads of a VSS and
+a VDD strap on M5. The block's later stages and checks had not finished
+when this commit landed, so they stay open in `signoff/pending`, and no
+release was made. The first table below gives release 1.2's figures, and
+the second the lane of R26.
 
 ## Targets and results
 
@@ -352,7 +353,33 @@ routes with no overflow in both global routes (setup -1.3 ps at SS, hold
 when this commit landed it held 596 markers after 44 iterations in the
 clean clone and 10 after 52 in a trial on a copy, so no block check has
 run. The tree stage's repair steps gave a different database in each run
-with 6 threads, and now run on one thread, which repeats exactly.
+with 6 threads, and now run on one thread, on which the functional repair
+repeats (R28).
+
+**Block with a tenth held back (R28).** With R27's settings the detailed
+route in the clean clone again stalled, at 226 to 370 markers between its
+20th and 33rd iterations, where iterations past the 40th had taken up to
+29 minutes each (runs/r28_block_route_tenth.rst). Once the mesh inputs'
+hold repair kept to the constraints' margin, a tenth of each layer held
+back, as in R22, no longer overflowed (R27's trials), so the route stage
+holds a tenth back again (commit 762dafc). Its global route read setup
++8.3 ps at SS and hold -9.6 ps at FF on one fill input, and its detailed
+route fell to 10 markers in 15 iterations and to 2 in 40, where it now
+stops (commit a84e7cc). The ECO stage now routes again every signal net
+with a pin within 1 um of a marker, then within 2 um, and the nets at a
+marker against a lane's abstract too, which sign-off's routing check
+counts (commits cb71a21 and bf37d5a). The swap stage first gives the
+driver of a pin over its slew limit its faster twin, since the second
+global route left one long spine net with 65 pins over 320 ps at SS
+(commit 30839e2). The ECO's first round routed 66 nets again and left 3
+markers, its second 331 and left 4. Three of them lie on M3 in the band,
+on the edges of the via pads of a VSS and a VDD strap on M5 that stand
+0.1 um apart, on the same nets in both rounds. On extracted parasitics the
+swap stage read 111 pins over their slew limit at SS, of which its slew
+swaps mended 13. After both passes the swap stage read setup +3.2 ps at
+SS and hold -1.3 ps at FF on one lane input (`u_lane2/dst_loc[1]`), with
+98, 89 and 90 pins over their slew limit at SS, FF and TT. The block's
+final stage and its checks had not finished when this commit landed.
 
 ## Known weaknesses
 
@@ -375,10 +402,11 @@ with 6 threads, and now run on one thread, which repeats exactly.
   after them (R18), and in the rebuild of R23 the swap stage found no swap
   on the 28 that missed hold at FF.
 - A router marker between a top-level wire and a lane's abstract on a
-  layer without lane pins is listed apart by the block's ECO stage and not
-  mended, because the abstract's obstruction reaches the lane edge while
-  the lane's metal stays 0.54 um inside it. Sign-off's routing check counts
-  it. R22 has none.
+  layer without lane pins is not a fault of the drawn layout, because the
+  abstract's obstruction reaches the lane edge while the lane's metal stays
+  0.54 um inside it. Sign-off's routing check counts it, so the block's ECO
+  stage routes its nets again with the others (R28), and one that is left
+  is listed apart for the rule deck on the merged layout.
 - The band under the notch is at the edge of the global route's capacity.
   The second global route after the repairs detoured single nets there by
   about 100 um in two of three R17 attempts (setup -1.04 ns) and in R26
@@ -386,15 +414,26 @@ with 6 threads, and now run on one thread, which repeats exactly.
   at its own check. Routing the repairs incrementally instead stopped on an
   edge usage of 65535 (GRT-0228) on one tree and left 128 gcells over
   capacity on another, where the detailed router stalled (R27). The band's
-  hold cells decide it: 712 in R26 overflowed, 517 in R27 did not.
+  hold cells decide it: 712 in R26 overflowed, 517 in R27 did not. With a
+  twentieth of each layer held back, the detailed route of R28a still held
+  370 markers after 33 iterations; with a tenth, R28's fell to 2 in 40.
+  The markers that outlast the ECO stage sit in the 0.1 um M3 gap between
+  the via pads of a VSS and a VDD strap in the spine column (R28).
+- The second global route with a tenth held back takes long spine nets
+  round the band, and 111 pins ended over their slew limit at SS after
+  extraction (R28). The swap stage's driver swaps mend only a few of them,
+  and no later stage resizes or buffers a net.
 - The mesh and tag inputs are repaired for hold to the constraints' own
   margin, with none of the 8 ps that the block keeps elsewhere, so their
   hold after routing rests on the route stage's second repair and the swap
   stage (R27).
 - The block's tree stage does not repeat exactly. Two runs of its repair
-  steps on the same tree database (equal bytes) gave databases that differ
-  in the names and places of a few hold cells, and the route stages built
-  on them read setup -10.0 and -1.3 ps after the global route (R27).
+  steps on the same tree database (equal bytes) with 6 threads gave
+  databases that differ in the names and places of a few hold cells, and
+  the route stages built on them read setup -10.0 and -1.3 ps after the
+  global route (R27). On one thread the functional repair repeats, but the
+  shift step placed one hold cell more in the clean clone than in two
+  earlier runs (R28).
 - The global route's hold repair runs with the clock derates at 1.0 and
   reconvergence pessimism removal off (it stalls the repair), so margins
   stand in for the clock paths' OCV. The input ports' paths carry the OCV
