@@ -124,9 +124,12 @@ pads begin at 103.587 um). The route's first marker, the three left after
 the first ECO round, and three of the four after the second lie on the
 edges of those pads, on the same nets in both rounds. Routing more nets
 around them did not move them, so the gap itself, or the pins under it,
-holds the router. A trial ECO that keeps the six such gaps in the band
-clear on M3 was started on a copy of R28's routed database when this
-record was written.
+holds the router. A trial ECO on a copy of R28's routed database kept the
+six such gaps in the band clear on M3 by obstructions and routed the 66
+nets of the first round again. Its markers by iteration were 1,102, 675,
+661, 542, 463, 414, 398 and 384, since every wire already in a gap now
+broke the obstruction, and it was stopped there to free the machine for
+the block's checks, so the fix is not shown.
 
 7. Slew after extraction
 ========================
@@ -154,13 +157,64 @@ cells, so no swap slows it. These nets were buffered by placement's design repai
 route stage repairs slew on the first global route only, before its second
 route takes them round the band.
 
-8. Not done
+8. Sign-off
 ===========
 
-* The block's swap, final and view stages, every block check, flat
-  timing, the flat clock report and the block's scan shift had not ended
-  when this record was written.
-* No release was made.
+The final stage's report read setup +3.4 ps at SS, hold -1.3 ps at FF, 98
+slew violations and 4 router markers. The whole sign-off of the block,
+from the same ``make signoff``::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 98 pins over; worst place3339/A 0.4309 ns (at most 0.32)
+    OPEN  slack        28 of 30 items passed
+            fail hold/func/FF: -0.001344 ns, u_spine.u_lookup.g_lane[2].dst_loc_q[1]$_DFFE_PP_/QN
+                 to u_lane2/dst_loc[1]; 1 of 16345 endpoints miss
+    OPEN  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/M6: 1, mesh_fill_data[140] and the notch's obstruction
+                 at 103.434 380.624 um
+    PASS  lvs, drc, ir, clocks, mutants, record and 20 more
+    SIGNOFF FAIL pce (not signed off): 26 passed; failed: electrical; open: routing, slack
+
+Its fresh router check did not count the three M3 markers at the strap
+pads, and DRC found no error on the merged layout. The figures:
+
+======================================= ==================================
+Figure                                  R28
+======================================= ==================================
+setup at SS, func                       +3.4 ps
+hold at SS, TT and FF, func             +17.8, +7.7 and -1.3 ps
+clock insertion and skew (sign-off)     461.8 ps, 53.9 ps
+clock-pin slew at TT                    53.3 ps
+IR drop                                 1.18%
+utilization, lanes counted whole        87.6%
+flat clocks (own check)                 494.3 ps at SS; skew 77.2 ps a
+                                        lane, 53.9 ps spine, 78.9 ps block
+hold cells (own check)                  7.15% of standard-cell area
+======================================= ==================================
+
+The project's own checks on the same layout: flat clocks, the scan shift
+of all 80 chains, the cell shares and the channel check passed, and the
+lane's five checks passed beside the block's build. Flat timing failed
+hold at FF in both modes::
+
+    PASS func_SS_setup    WNS 3.41 ps against 0.0 ps, TNS 0.00 ps, 0 failing endpoints
+    PASS func_SS_hold     WNS 12.10 ps against 0.0 ps, TNS 0.00 ps, 0 failing endpoints
+    PASS func_TT_hold     WNS 7.74 ps against 0.0 ps, TNS 0.00 ps, 0 failing endpoints
+    FAIL func_FF_hold     WNS -7.94 ps against 0.0 ps, TNS -98.64 ps, 25 failing endpoints
+    FAIL shift_FF_hold    WNS -7.94 ps against 0.0 ps, TNS -98.64 ps, 25 failing endpoints
+
+Every miss is a hop from the spine into an input register of ``u_lane2``
+or ``u_lane3`` (``u_rx.dst_valid_q`` -7.94 ps, ``dst_loc_q[4]`` -6.77 ps,
+``line_loc_q[15]`` -6.01 ps, ``dst_loc_q[1]`` -5.77 ps and 21 more). The
+block keeps 12 ps of hold margin on these hops while it repairs hold, and
+its swap stage found no swap on the worst of them.
+
+9. Not done
+===========
+
+* No release was made, since the block is not signed off, and no
+  ``make handoff`` was run on R28.
+* The strap-gap obstruction of section 6 was not tried to its end.
 * Why the mesh input registers of R26 clock 5 ps later against the mean
   at FF than those of R22 was not traced (R27), and the route stage's one
   hold miss after the second global route, ``mesh_fill_data[26]`` at

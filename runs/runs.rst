@@ -55,6 +55,7 @@ R27.t  pce        detailed route   -10.0 (GR)   -54.2        -1.5   0         10
 R27    pce        detailed route   -1.3 (GR)    -1.3         -0.2   0         596   -                  r27
 R28a   pce        detailed route   -11.3 (GR)   -24.7        +0.1   0         3,911 -                  r28
 R28    pce        ECO              +8.3 (GR)    0.0          -9.6   0         3     -                  r28
+R28    pce        sign-off         +3.4         0.0          -1.3   0         1     (87.6%)            r28
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
@@ -84,9 +85,10 @@ detailed router's marker count at the iteration reached when the session
 ended: R27.t on a copy of the flow, R27 in the clean clone. R28a and R28
 give the second global route too, R28a with the detailed router's count
 when it was stopped and R28 with the ECO stage's count after its first
-round. The block's TNS of R07 is the flow's
+round; R28's second row is its whole sign-off, whose DRC count is the
+router check's one marker. The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
-``pce_lane_route.png`` (R26.2, M4 to M6) and ``pce_route.png`` (R22, M4 to
+``pce_lane_route.png`` (R26.2, M4 to M6) and ``pce_route.png`` (R28, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by the same script
 from the placed databases.

@@ -9,7 +9,7 @@ top-level logic and four mirrored instances of the hardened lane partition
 `pce_lane`, one for each data-array quadrant, with two 64 x 256 staging SRAMs
 in each lane.
 
-![Routed block of R22 with its four lanes of R18, M4 to M8](runs/pce_route.png)
+![Routed block of R28 with its four lanes of R26, M4 to M8](runs/pce_route.png)
 
 The design is not signed off on this commit. Release 1.2 (tag `v1.2`) was
 signed off on incremental builds: the lane `pce_lane` of R18 gives SIGNOFF
@@ -31,15 +31,18 @@ twin, for hold and for skew (R26). In clean clones of this commit's lane
 files the lane gives SIGNOFF PASS in its whole `signoff run` (28 checks
 passed, six not applicable) and in its `--release` run, and its own checks
 pass (R28). The block built on it now routes with a tenth of each layer
-held back, as R22 did: its global route had no overflow (setup +8.3 ps at
-SS, hold -9.6 ps at FF on one fill input), and its detailed route ended
-with 2 markers after 40 iterations, which the ECO stage's two rounds left
-at 4 (R28, runs/r28_block_route_tenth.rst). Three of them lie on M3 in the
-band under the notch, in the 0.1 um gap between the via pads of a VSS and
-a VDD strap on M5. The block's later stages and checks had not finished
-when this commit landed, so they stay open in `signoff/pending`, and no
-release was made. The first table below gives release 1.2's figures, and
-the second the lane of R26.
+held back, as R22 did (R28, runs/r28_block_route_tenth.rst). Its whole
+sign-off gives SIGNOFF FAIL with 26 checks passed, DRC, LVS, IR drop and
+the clock checks among them, and three misses: electrical (98 pins of
+three placement buffer nets in the spine over the 320 ps slew limit at
+SS), slack (hold -1.3 ps at FF on one hop into `u_lane2/dst_loc[1]`;
+setup +3.4 ps at SS) and routing (one M6 spacing marker between
+`mesh_fill_data[140]` and the notch's obstruction). Flat timing misses
+hold at FF by 7.9 ps on 25 hops from the spine into the input registers
+of lanes 2 and 3, and passes setup (+3.4 ps at SS) and every other corner.
+The flat clock report, the scan shift of all 80 chains, the cell shares
+and the channel check pass on the same layout. No release was made. The first table
+below gives release 1.2's figures, and the second the lane of R26.
 
 ## Targets and results
 
@@ -378,8 +381,23 @@ on the edges of the via pads of a VSS and a VDD strap on M5 that stand
 swap stage read 111 pins over their slew limit at SS, of which its slew
 swaps mended 13. After both passes the swap stage read setup +3.2 ps at
 SS and hold -1.3 ps at FF on one lane input (`u_lane2/dst_loc[1]`), with
-98, 89 and 90 pins over their slew limit at SS, FF and TT. The block's
-final stage and its checks had not finished when this commit landed.
+98, 89 and 90 pins over their slew limit at SS, FF and TT. The whole
+sign-off gives SIGNOFF FAIL with 26 checks passed: electrical fails on
+those slews (worst 430.9 ps at SS on `place3339/A`), slack is open on the
+one hold miss (-1.3 ps at FF in both modes, 1 of 16,345 endpoints) with
+setup +3.4 ps at SS, and routing is open on one M6 spacing marker against
+the notch's obstruction. Its fresh router check does not count the three
+M3 markers at the strap pads, and DRC and LVS pass. IR drop is 1.18%,
+clock-pin slew at TT 53.3 ps and the record check passes. The flat clock
+report passes (494.3 ps of insertion at SS, skew 77.2 ps in each lane,
+53.9 ps in the spine and 78.9 ps across the block), as do the scan shift
+of all 80 chains, the cell shares (hold cells 7.15% of the block's
+standard-cell area, 24 SLVT cells) and the channel check. Flat timing
+fails hold at FF in both modes on 25 hops from the spine into the line
+and destination input registers of `u_lane2` and `u_lane3` (worst
+-7.9 ps at `u_lane3/u_rx.dst_valid_q`, TNS -98.6 ps), which the block
+read at -1.3 ps and better on the lane's views, and it passes setup
+(+3.4 ps at SS) and hold at SS (+12.1 ps) and TT (+7.7 ps).
 
 ## Known weaknesses
 
