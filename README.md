@@ -521,9 +521,11 @@ read at -1.3 ps and better on the lane's views, and it passes setup
   was not traced, and the band under the notch took 712 hold cells
   (R22: 480). With those inputs repaired to the constraints' margin it
   holds 517 (R27). A trial with the registers' leaves on SLVT added still
-  more hold cells there (R26). The block's detailed route of R27 converges
-  slowly (596 markers after 44 iterations in the clean clone, 10 after 52
-  in a trial), where R22's reached 116 after four.
+  more hold cells there (R26). The block's detailed route of R27, with a
+  twentieth of each layer held back, converged slowly (596 markers after
+  44 iterations in the clean clone, 10 after 52 in a trial), where R22's
+  reached 116 after four; with a tenth, R28's reached 98 after ten and 2
+  after 40.
 - Yosys names the result net of a function call after its source file, so
   the netlists and databases hold the path of the checkout in one net name
   (`u_tracker.first_one$func$...pce_tracker.v:106...`) and in `src`
@@ -531,7 +533,9 @@ read at -1.3 ps and better on the lane's views, and it passes setup
   and R23 compared them as DEF with the path taken out.
 - The block's hold margins on the hops between the spine and a lane (19 ps
   from a lane output, 12 ps into a lane input) rest on the differences that
-  R21 showed between the block on the lane's views and flat timing. Their
+  R21 showed between the block on the lane's views and flat timing. In R28
+  the hops into lanes 2 and 3 read up to 6.6 ps worse flat than on the
+  views (-7.9 ps at FF on `u_lane3/u_rx.dst_valid_q`), and 25 missed. Their
   cause inside the lane's timing view was not traced, and a lane built
   again would need them measured again. Flat timing is the check: in R22
   the hop into `u_lane2/u_rx.line_valid_q` keeps +0.5 ps at FF.
@@ -625,11 +629,14 @@ times takes about 80 minutes off; no full run has been timed that way.
 The commits after release 1.2 raise the lane's hold budget on its
 spine-facing inputs to 30 ps and add the route stage's hold pass on the
 input ports' paths, the ECO's exclusion of met spine inputs, the swap
-stage's full reroute, the lane's hold stage and the block's hold repair of
-the mesh and tag inputs to the constraints' margin. No release has been
-made on them: the lane of R26 passes its whole sign-off and its own
-checks, but the block built on it had not finished its detailed route
-when this commit landed (R27).
+stage's full reroute, the lane's hold stage, the block's hold repair of
+the mesh and tag inputs to the constraints' margin, a tenth of each layer
+held back in the block's global route again, the block ECO's rounds over
+the nets near each marker and the block swap stage's slew step. No
+release has been made on them. The lane of R26 passes its whole
+sign-off, its `--release` run and its own checks, but the block built on
+it in R28 gives SIGNOFF FAIL (electrical, with slack and routing open)
+and misses flat hold at FF.
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
