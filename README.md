@@ -534,8 +534,10 @@ read at -1.3 ps and better on the lane's views, and it passes setup
 - The block's hold margins on the hops between the spine and a lane (19 ps
   from a lane output, 12 ps into a lane input) rest on the differences that
   R21 showed between the block on the lane's views and flat timing. In R28
-  the hops into lanes 2 and 3 read up to 6.6 ps worse flat than on the
-  views (-7.9 ps at FF on `u_lane3/u_rx.dst_valid_q`), and 25 missed. Their
+  the swap stage left hops into lanes 2 and 3 at -1.3 to +2.4 ps at FF on
+  the views, under that margin, since their paths hold only RVT cells, and
+  flat timing read them 4.5 to 10.3 ps worse (-7.9 ps on
+  `u_lane3/u_rx.dst_valid_q`), so 25 missed. Their
   cause inside the lane's timing view was not traced, and a lane built
   again would need them measured again. Flat timing is the check: in R22
   the hop into `u_lane2/u_rx.line_valid_q` keeps +0.5 ps at FF.
