@@ -128,8 +128,8 @@ holds the router. A trial ECO on a copy of R28's routed database kept the
 six such gaps in the band clear on M3 by obstructions and routed the 66
 nets of the first round again. Its markers by iteration were 1,102, 675,
 661, 542, 463, 414, 398 and 384, since every wire already in a gap now
-broke the obstruction, and it was stopped there to free the machine for
-the block's checks, so the fix is not shown.
+broke the obstruction. The machine's out-of-memory killer then ended it
+while the block's checks ran beside it, so the fix is not shown.
 
 7. Slew after extraction
 ========================
