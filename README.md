@@ -99,8 +99,8 @@ targets.
 
 ## Status
 
-`signoff/pending` lists the block's checks, none of which ran on this
-commit's files (R27). The runs
+`signoff/pending` lists the block's misses on this commit's files (R28):
+electrical, slack and routing in its sign-off, and flat timing. The runs
 that led there are summarized below.
 
 **Lane (R12).** The chains keep the flops of one clock net together, and
