@@ -209,6 +209,10 @@ or ``u_lane3`` (``u_rx.dst_valid_q`` -7.94 ps, ``dst_loc_q[4]`` -6.77 ps,
 block keeps 12 ps of hold margin on these hops while it repairs hold, and
 its swap stage found no swap on the worst of them.
 
+``make signoff`` ended with 9 of its 11 steps passed, the block's whole
+sign-off and flat timing failing, and MAKE SIGNOFF FAIL. It took 87
+minutes from the ECO stage on (the ECO stage 54 of them).
+
 9. Not done
 ===========
 
