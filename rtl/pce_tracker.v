@@ -92,6 +92,7 @@ module pce_tracker #(
     wire [N-1:0]    beat0;
     wire [N-1:0]    beat1;
     wire [N-1:0]    failed;
+    wire [N-1:0]    fetched;
     wire [N-1:0]    blocked;
     wire [N*39-1:0] src_bus;
     wire [N*39-1:0] dst_bus;
@@ -148,7 +149,7 @@ module pce_tracker #(
             wire beat_seen = fill_beat ? beat1[t] : beat0[t];
 
             assign fill_target[t]  = (fill_entry == t);
-            assign fill_waiting[t] = valid[t] & ~hit[t] & ~src_err[t] & ~beat_seen & ~(gen[t] ^ fill_gen);
+            assign fill_waiting[t] = valid[t] & ~hit[t] & ~src_err[t] & fetched[t] & ~beat_seen & ~(gen[t] ^ fill_gen);
         end
     endgenerate
 
@@ -295,6 +296,7 @@ module pce_tracker #(
             assign beat0[e]     = r_beat0;
             assign beat1[e]     = r_beat1;
             assign failed[e]    = r_failed;
+            assign fetched[e]   = r_fetched;
             assign blocked[e]   = |r_dep;
 
             assign src_bus[e*39 +: 39]     = r_src;
