@@ -22,11 +22,16 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The staging SRAMs have a typical view only and are seen here only when the lanes are read flat.
+# The staging SRAMs have a typical view only and are seen here only when
+# the lanes are read flat. Their setup and hold times are derated too, and
+# the timer scales a hold time by the early check derate, so that one is
+# 1.10 as well.
 set srams [get_lib_cells -quiet */fakeram7_64x256]
 if {[llength $srams]} {
     set_timing_derate -early -cell_delay 0.90 $srams
     set_timing_derate -late  -cell_delay 1.10 $srams
+    set_timing_derate -early -cell_check 1.10 $srams
+    set_timing_derate -late  -cell_check 1.10 $srams
 }
 
 # ----------------------------------------------------------------------------

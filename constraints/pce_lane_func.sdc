@@ -22,9 +22,14 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The staging SRAMs have a typical view only, so they are derated twice as hard.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# The staging SRAMs have a typical view only, so they are derated twice as
+# hard, their setup and hold times included. The timer scales a hold time by
+# the early check derate, so that one is 1.10 too, not 0.90.
+set srams [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late  -cell_delay 1.10 $srams
+set_timing_derate -early -cell_check 1.10 $srams
+set_timing_derate -late  -cell_check 1.10 $srams
 
 # ----------------------------------------------------------------------------
 # Mode

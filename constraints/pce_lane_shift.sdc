@@ -22,21 +22,24 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The staging SRAMs have a typical view only, so they are derated twice as hard.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+# The staging SRAMs have a typical view only, so they are derated twice as
+# hard, their setup and hold times included. The timer scales a hold time by
+# the early check derate, so that one is 1.10 too, not 0.90.
+set srams [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late  -cell_delay 1.10 $srams
+set_timing_derate -early -cell_check 1.10 $srams
+set_timing_derate -late  -cell_check 1.10 $srams
 
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds scan shift on, so every flop loads its scan input. The
-# hold is set at the flops' SE pins, not at the port, because the timer
-# passes no clock through a clock gate whose SE is a constant 1, which left
-# nine in ten registers unclocked. The gates' SE pins stay on scan_en,
-# which opens them in this mode.
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
-set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+# Nothing is held constant in this mode. The scan enable is timed from its
+# port to the SE pin of every flop and every clock gate, against the port
+# budget below, and the functional data pins keep their checks at this
+# period. A constant 1 on scan_en would take those enable paths out, and the
+# timer would pass no clock through the clock gates.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -22,30 +22,27 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The staging SRAMs have a typical view only and are seen here only when the lanes are read flat.
+# The staging SRAMs have a typical view only and are seen here only when
+# the lanes are read flat. Their setup and hold times are derated too, and
+# the timer scales a hold time by the early check derate, so that one is
+# 1.10 as well.
 set srams [get_lib_cells -quiet */fakeram7_64x256]
 if {[llength $srams]} {
     set_timing_derate -early -cell_delay 0.90 $srams
     set_timing_derate -late  -cell_delay 1.10 $srams
+    set_timing_derate -early -cell_check 1.10 $srams
+    set_timing_derate -late  -cell_check 1.10 $srams
 }
 
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
 
-# Shift mode holds scan shift on, so every flop loads its scan input. The
-# hold is set at the flops' SE pins, not at the port, because the timer
-# passes no clock through a clock gate whose SE is a constant 1, which left
-# the spine's gated registers unclocked. The gates' SE pins and the lanes'
-# scan_en pins stay on scan_en, which opens the gates in this mode.
-# The synthesized netlist, which the early check reads, has no scan flops
-# yet, and there the port is held as before.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]
-if {[llength $scan_flops]} {
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-} else {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Nothing is held constant in this mode. The scan enable is timed from its
+# port to the SE pin of every flop and every clock gate, against the port
+# budget below, and the functional data pins keep their checks at this
+# period. A constant 1 on scan_en would take those enable paths out, and the
+# timer would pass no clock through the clock gates.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -46,9 +46,10 @@ backend_openroad = LEVEL=pce_lane BUILD_DIR=$(BACKEND_DIR) FLOW_HOME=$(BACKEND_F
 
 pce_lane-cts: pce_lane-place
 	$(call backend_stage,cts,$(BACKEND_DIR)/5_cts.odb,\
-	    $(BACKEND_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON),\
+	    $(BACKEND_DIR)/4_place.odb flow/cts.tcl $(BACKEND_COMMON) constraints/pce_lane_shift.sdc,\
 	    CTS_STEP=tree $(call backend_openroad,flow/cts.tcl) && \
 	    CTS_STEP=repair $(call backend_openroad,flow/cts.tcl) && \
+	    CTS_STEP=shift $(call backend_openroad,flow/cts.tcl) && \
 	    CTS_STEP=check $(call backend_openroad,flow/cts.tcl))
 
 pce_lane-route: pce_lane-cts

@@ -10,8 +10,10 @@ source [file dirname [info script]]/common.tcl
 # ----------------------------------------------------------------------------
 
 # The tree and the repair run in separate sessions, so that the repair can
-# be run again from the saved tree.
+# be run again from the saved tree. A third session repairs hold in shift
+# mode, where the scan enable reaches every flop's SE pin.
 set step [expr {[info exists ::env(CTS_STEP)] ? $::env(CTS_STEP) : "tree"}]
+if {$step eq "shift"} { set ::env(SDC) $project_root/constraints/pce_lane_shift.sdc }
 
 # ----------------------------------------------------------------------------
 # Clock-pin slew at TT
@@ -54,7 +56,7 @@ if {$step eq "check"} {
     exit
 }
 
-read_db $build_dir/[expr {$step eq "tree" ? "4_place" : "5_1_cts_tree"}].odb
+read_db $build_dir/[dict get {tree 4_place repair 5_1_cts_tree shift 5_cts} $step].odb
 define_corners slow fast
 set flavours [kit_flavours [db_cell_names]]
 source $platform_dir/liberty_suppressions.tcl
@@ -620,6 +622,52 @@ if {$step eq "tree"} {
     }
 
     save_stage 5_1_cts_tree
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable hold in shift mode
+# ----------------------------------------------------------------------------
+
+# The functional repair sees the SE pins as constant. Here the enable is
+# timed from the lane's pin, whose minimum delay is 0 ps, and its misses are
+# repaired with the flow's buffers, not HB1, which would drive a whole group
+# of SE pins on one weak output. Slew is repaired after it for the same
+# reason.
+if {$step eq "shift"} {
+    estimate_parasitics -placement
+    sta::set_crpr_enabled 0
+    foreach side {-early -late} {
+        set_timing_derate $side -clock -cell_delay 1.0
+        set_timing_derate $side -clock -net_delay 1.0
+    }
+    set before [dict create]
+    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+    foreach corner {slow fast} {
+        puts [format "shift %-5s hold WNS before %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+    }
+    repair_timing -hold -hold_margin 8 -max_utilization $max_repair_utilization -verbose
+    repair_design -slew_margin 20 -cap_margin 10 -max_utilization $max_repair_utilization
+
+    set list [open $build_dir/reports/hold_buffers_cts_shift.txt w]
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} { puts $list [$inst getName] }
+    }
+    close $list
+
+    set_timing_derate -early -clock -cell_delay 0.95
+    set_timing_derate -early -clock -net_delay  0.95
+    set_timing_derate -late  -clock -cell_delay 1.05
+    set_timing_derate -late  -clock -net_delay  1.05
+    sta::set_crpr_enabled 1
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    save_stage 5_cts
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        puts [format "shift %-5s hold WNS after  %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+    }
     exit
 }
 

@@ -168,7 +168,7 @@ if {"setup" in $to_repair} {
     # Buffer removal would take out the delay cells of the hold repairs, and
     # resizing would swap them for fast buffers, so they are held.
     set held {}
-    foreach file {hold_buffers_cts.txt hold_buffers_route.txt hold_buffers_eco.txt} {
+    foreach file {hold_buffers_cts.txt hold_buffers_cts_shift.txt hold_buffers_route.txt hold_buffers_eco.txt} {
         if {$file eq "hold_buffers_eco.txt" && ![file exists $build_dir/reports/$file]} continue
         set stream [open $build_dir/reports/$file]
         foreach name [split [string trim [read $stream]] \n] {

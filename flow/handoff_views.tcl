@@ -61,9 +61,8 @@ if {$corner eq "SS"} {
     write_sdc -no_timestamp $views/${level}_shift.sdc
 }
 
-# The shift SDC holds scan_en at the scan flops' SE pins, so that the clock
-# gates pass the clock. A register without a clock would leave its arcs out
-# of the model.
+# The shift SDC holds no pin constant, so the clock gates pass the clock.
+# A register without a clock would leave its arcs out of the model.
 if {$level eq "pce_lane"} {
     sta::worst_slack_cmd max
     set unclocked {}

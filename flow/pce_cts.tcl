@@ -142,26 +142,21 @@ proc repair_hold_in_two_passes {margin} {
 # Scan port hold in shift mode
 # ----------------------------------------------------------------------------
 
-# Shift mode times only the scan data paths. Its hold misses lie between
-# the scan inputs and the first flop of each spine chain, up to 26 ps at
-# FF after the functional repair. They are repaired to the functional
-# margin, since a wider one here reached 1,600 functional paths, which the
-# free enable brings into this session.
+# Shift mode adds the scan inputs, whose paths are false in functional mode,
+# and the scan enable's paths to every SE pin, which is constant there. The
+# scan input misses lie before the first flop of each spine chain, up to
+# 26 ps at FF after the functional repair. They are repaired to the
+# functional margin, since a wider one here reached 1,600 functional paths.
 if {$step eq "shift"} {
 
-    # OpenSTA passes no clock edge through a clock gate whose test enable is
-    # held at 1, which would leave the chains behind the gates untimed. The
-    # enable is therefore left free here, and the functional paths that this
-    # adds were repaired in the session before. The enable's own paths are
-    # constant in every mode and are taken out of this session only. Left
-    # in, they put delay cells on the enable tree, one of which drove 24
-    # scan enable pins at 790 ps of slew.
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
     estimate_parasitics -placement
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     repair_hold_in_two_passes $hold_margin
+
+    # A delay cell on the enable tree drives a whole group of SE pins, and
+    # one HB1 took 24 of them to 790 ps of slew, so slew is repaired after.
+    repair_design -slew_margin 20 -cap_margin 10 -max_utilization $max_repair_utilization
     set hold_list [open $build_dir/reports/hold_buffers_cts_shift.txt w]
     foreach inst [$block getInsts] {
         if {![dict exists $before [$inst getName]]} { puts $hold_list [$inst getName] }

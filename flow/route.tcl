@@ -87,7 +87,7 @@ if {$step eq "global"} {
         foreach inst $cells { $inst setDoNotTouch $fixed }
     }
 
-    set held [hold_cells {hold_buffers_cts.txt}]
+    set held [hold_cells {hold_buffers_cts.txt hold_buffers_cts_shift.txt}]
     hold_cells_fixed $held 1
     repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
     hold_cells_fixed $held 0
@@ -214,7 +214,7 @@ if {$step eq "global"} {
     # Detailed routing took up to 44 ps from this estimate in R12 (0.0 ps
     # here, -44.0 ps at sign-off), 15 to 30 ps on the tracker's match and
     # miss paths, so the pass keeps a margin of 30 ps.
-    set held [hold_cells {hold_buffers_cts.txt hold_buffers_route.txt}]
+    set held [hold_cells {hold_buffers_cts.txt hold_buffers_cts_shift.txt hold_buffers_route.txt}]
     hold_cells_fixed $held 1
     sta::set_crpr_enabled 0
     repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization $max_repair_utilization -verbose
