@@ -137,8 +137,14 @@ if {$step eq "global"} {
     # the block keeps that much more hold margin than a partition would.
     set setup_margin 15
     set hold_margin  8
+    # The second route takes some long spine nets round the band under the
+    # notch. In R28 three nets buffered at placement (fanout 42 to 107)
+    # came out up to 41% over the slew limit after extraction, against a
+    # few percent on this route. Slew is therefore repaired here with a
+    # quarter of margin, and nets of more than 40 loads are split.
     set wire_limit [expr {[info exists max_wire_length] ? [list -max_wire_length $max_wire_length] : {}}]
-    repair_design {*}$wire_limit
+    set_max_fanout 40 [current_design]
+    repair_design {*}$wire_limit -slew_margin 25 -cap_margin 10
     sta::set_crpr_enabled 0
     foreach side {-early -late} {
         set_timing_derate $side -clock -cell_delay 1.0
@@ -164,8 +170,13 @@ if {$step eq "global"} {
     # While hold is repaired, the clock pins that capture those hops carry
     # that much more hold uncertainty, and the constraints' own value comes
     # back afterwards.
+    # The south lanes take their line commands from the lookup unit at the
+    # spine's south end, over the shortest hops of the block. In R28 25 of
+    # these hops into u_lane2 and u_lane3 repaired to 12 ps here read -1.3
+    # to +2.4 ps on the block's extracted views and down to -7.9 ps flat,
+    # so those two lanes get 8 ps more.
     set lane_output_uncertainty 19
-    set lane_input_uncertainty  12
+    set lane_input_uncertainty  {u_lane0 12 u_lane1 12 u_lane2 20 u_lane3 20}
     set lane_cells   [get_cells -filter "ref_name == $lane_master"]
     set lane_outputs [get_pins -of_objects $lane_cells -filter "direction == output"]
     set lane_clocks  [get_pins -of_objects $lane_cells -filter "name == clk"]
@@ -178,7 +189,9 @@ if {$step eq "global"} {
     set captures [get_pins [lsort -unique $captures]]
     puts "clock pins capturing lane outputs: [llength $captures], lane clock pins: [llength $lane_clocks]"
     set_clock_uncertainty -hold $lane_output_uncertainty $captures
-    set_clock_uncertainty -hold $lane_input_uncertainty $lane_clocks
+    dict for {lane uncertainty} $lane_input_uncertainty {
+        set_clock_uncertainty -hold $uncertainty [get_pins $lane/clk]
+    }
     set port_captures [port_input_captures]
     puts "clock pins capturing mesh and tag inputs: [llength $port_captures]"
     set_clock_uncertainty -hold $port_hold_uncertainty $port_captures
