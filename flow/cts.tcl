@@ -633,7 +633,7 @@ if {$step eq "tree"} {
 # timed from the lane's pin, whose minimum delay is 0 ps, and its misses are
 # repaired with the flow's buffers, not HB1, which would drive a whole group
 # of SE pins on one weak output. Slew is repaired after it for the same
-# reason.
+# reason. No later stage repairs shift mode, so the margin is 12 ps.
 if {$step eq "shift"} {
     estimate_parasitics -placement
     sta::set_crpr_enabled 0
@@ -646,7 +646,7 @@ if {$step eq "shift"} {
     foreach corner {slow fast} {
         puts [format "shift %-5s hold WNS before %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
     }
-    repair_timing -hold -hold_margin 8 -max_utilization $max_repair_utilization -verbose
+    repair_timing -hold -hold_margin 12 -max_utilization $max_repair_utilization -verbose
     repair_design -slew_margin 20 -cap_margin 10 -max_utilization $max_repair_utilization
 
     set list [open $build_dir/reports/hold_buffers_cts_shift.txt w]
