@@ -475,4 +475,21 @@ class pce_mesh_model;
     extra.push_back(beat);
   endfunction
 
+  // A beat with random data under a chosen tag
+  function void tagged_beat(bit [9:0] tag, longint target);
+    beat_t beat;
+    beat.tag   = tag;
+    beat.data  = random.line();
+    beat.ready = target;
+    extra.push_back(beat);
+  endfunction
+
+  // Tag of the memory read of a line, or -1 when none is outstanding
+  function int read_tag(bit [40:0] address);
+    foreach (reads[position])
+      if (reads[position].address == address)
+        return int'(reads[position].tag);
+    return -1;
+  endfunction
+
 endclass

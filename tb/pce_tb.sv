@@ -1298,6 +1298,14 @@ module pce_tb;
         failure_round(lane, position, 1'b0);
         failure_round(lane, position, 1'b1);
       end
+
+    // Beats to a line in Miss state, in each lane
+    tag.latency_min     = 1;
+    tag.latency_max     = 1;
+    mesh.fill_delay_min = 10;
+    mesh.fill_delay_max = 10;
+    for (int lane = 0; lane < 4; lane++)
+      miss_beat_round(lane);
     finish_test();
   endtask
 
@@ -1337,6 +1345,81 @@ module pce_tb;
     for (int copy = 0; copy < 2; copy++)
       mesh.release_page(source[copy], cycle + 2);
     wait_idle(4000);
+  endtask
+
+  // Two copies onto one destination page, where only the line at the lane's
+  // own index misses in either. The older line waits for a held fill, so the
+  // younger line of the same destination waits behind it in Miss state with
+  // no memory read. Once every other line of the lane is written, beat 0 of
+  // both generations goes to every entry of the lane but the older line's.
+  // The younger line's entry is the only one still in use, so it must drop
+  // its beats and fail, and later write its own source value.
+  task automatic miss_beat_round(int lane);
+    bit [34:0]  older_source;
+    bit [34:0]  younger_source;
+    bit [34:0]  destination;
+    int         older_tag;
+    int         younger;
+    int         sent;
+    longint     start;
+
+    older_source   = fresh_page();
+    younger_source = fresh_page();
+    destination    = fresh_page();
+    for (int index = 0; index < 64; index++)
+      if (index != lane) begin
+        tag.preload(line_of(older_source, index));
+        tag.preload(line_of(younger_source, index));
+      end
+    mesh.hold_page[older_source] = 1'b1;
+    send(descriptor(older_source, destination));
+    send(descriptor(younger_source, destination));
+    wait_held(lane, 1, 3000);
+    wait_lookups_issued(3000);
+
+    // Every other line of the lane written
+    start = cycle;
+    while (lane_in_flight(lane) > 2) begin
+      if (cycle - start > 3000) begin
+        bench_error($sformatf("lane %0d: %0d lines still in flight ahead of the beats to Miss state", lane,
+                              lane_in_flight(lane)));
+        verdict();
+      end
+      @(tick);
+    end
+    wait_cycles(20);
+
+    younger = -1;
+    foreach (reference.lines[number])
+      if (reference.lines[number].src == line_of(younger_source, lane))
+        younger = number;
+    older_tag = mesh.read_tag(line_of(older_source, lane));
+    if (younger < 0 || older_tag < 0) begin
+      bench_error($sformatf("lane %0d: the younger line or the older memory read is missing", lane));
+      verdict();
+    end
+    if (!reference.lines[younger].fetch_owed)
+      bench_error($sformatf("lane %0d: %s is not in Miss state before the beats", lane, reference.describe(younger)));
+
+    // Beat 0 of both generations to every other entry
+    sent = 0;
+    for (int entry = 0; entry < TRACKER_ENTRIES; entry++)
+      for (int generation = 0; generation < 2; generation++)
+        if (entry != older_tag[7:2]) begin
+          mesh.tagged_beat({2'(lane), 6'(entry), 1'(generation), 1'b0}, cycle + 2);
+          sent++;
+        end
+    reference.fail_line(younger);
+    wait_fill_credits(600);
+    $display("lane %0d: %0d beats sent while %s waits in Miss state", lane, sent, reference.describe(younger));
+    if (!reference.lines[younger].fetch_owed)
+      bench_error($sformatf("lane %0d: memory read of %s before the older line's fill", lane,
+                            reference.describe(younger)));
+
+    mesh.release_page(older_source, cycle + 2);
+    wait_idle(4000);
+    if (reference.lines[younger].write_cycle < 0)
+      bench_error($sformatf("lane %0d: %s was never written", lane, reference.describe(younger)));
   endtask
 
   // --------------------------------------------------------------------------
