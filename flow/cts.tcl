@@ -641,10 +641,21 @@ if {$step eq "shift"} {
         set_timing_derate $side -clock -cell_delay 1.0
         set_timing_derate $side -clock -net_delay 1.0
     }
+
+    # Every other path of this mode is a functional path too, which the
+    # functional repairs of the later stages own, so only the enable's
+    # paths are repaired here.
+    set other_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_name $port] ne "scan_en"} { lappend other_inputs $port }
+    }
+    set_false_path -hold -from [all_registers]
+    set_false_path -hold -from $other_inputs
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
     foreach corner {slow fast} {
-        puts [format "shift %-5s hold WNS before %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+        puts [format "shift %-5s enable hold WNS before %8.1f ps, %d endpoints" $corner \
+            [sta::worst_slack -corner $corner -min] [sta::endpoint_violation_count min]]
     }
     repair_timing -hold -hold_margin 12 -max_utilization $max_repair_utilization -verbose
     repair_design -slew_margin 20 -cap_margin 10 -max_utilization $max_repair_utilization
@@ -666,7 +677,7 @@ if {$step eq "shift"} {
     save_stage 5_cts
     estimate_parasitics -placement
     foreach corner {slow fast} {
-        puts [format "shift %-5s hold WNS after  %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
+        puts [format "shift %-5s enable hold WNS after  %8.1f ps" $corner [sta::worst_slack -corner $corner -min]]
     }
     exit
 }

@@ -147,8 +147,16 @@ proc repair_hold_in_two_passes {margin} {
 # scan input misses lie before the first flop of each spine chain, up to
 # 26 ps at FF after the functional repair. They are repaired to the
 # functional margin, since a wider one here reached 1,600 functional paths.
+# Every other path of this mode is a functional path too, which the
+# functional repairs own, so it is false for hold in this session only.
 if {$step eq "shift"} {
 
+    set other_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![string match scan_* [get_name $port]]} { lappend other_inputs $port }
+    }
+    set_false_path -hold -from [all_registers]
+    set_false_path -hold -from $other_inputs
     estimate_parasitics -placement
     set before [dict create]
     foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
