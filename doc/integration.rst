@@ -362,8 +362,9 @@ after release, first transfer taken by the engine    cycle 4
 after release, first transfer or credit pulse sent   cycle 5
 ==================================================== =======================
 
-The first credit pulses after a reset are 4 on ``mesh_req_credit`` and 8 on
-``mesh_fill_credit``, one a cycle. The partners are reset with the engine
+The initial credits after a reset, 4 pulses on ``mesh_req_credit`` and 8 on
+``mesh_fill_credit``, are returned one in every cycle on each port from
+cycle 5 until all are sent. The partners are reset with the engine
 and send no transfer or credit pulse before cycle 4 (Bajada-PCE interface
 and behaviour, section 7).
 

@@ -1,6 +1,6 @@
-===============================
+==================================
 Bajada-PCE interface and behaviour
-===============================
+==================================
 
 1. Conventions
 ==============
@@ -76,7 +76,7 @@ carries no information.
 
 Each credit is a one-cycle pulse worth one transfer. A sender may send one
 transfer for each credit received and not yet used. The receiver owns the
-buffer and returns its whole initial credit after reset, one pulse a cycle.
+buffer and returns its whole initial credit after reset (section 7).
 The credit counts are given in the following table.
 
 ==================== ========== =========== ================================
@@ -167,14 +167,14 @@ the entry's previous allocation is dropped.
 One completion is returned for every request packet, in the order in which
 the packets were accepted. Its fields are given in the following table.
 
-============ ========= ============================================
+============ ========= ======================================================
 Bits         Field     Meaning
-============ ========= ============================================
+============ ========= ======================================================
 [31:30]      kind      kind field of the request packet, as received
-[29:22]      req_id    req_id of the request packet
+[29:22]      req_id    bits [125:118] of the request packet, whatever its kind
 [21:20]      status    2'b00 done, 2'b01 failed, 2'b10 malformed
 [19:0]       reserved  zero
-============ ========= ============================================
+============ ========= ======================================================
 
 3.5 Tag lookup and response (``tag_lkp_data``, ``tag_rsp_data``)
 ----------------------------------------------------------------
@@ -200,8 +200,11 @@ Bits         Field     Meaning
 [23]         hit       source lookup: the line is in the slice
 ============ ========= ============================================
 
-The engine numbers lookups 0 to 63 in issue order, wrapping, and never has
-more than 64 outstanding. It ignores the hit bit of a destination response.
+The engine numbers lookups 0 to 63 in issue order, wrapping, and starts
+from 0 after each reset. A lookup is outstanding from the cycle in which it
+is sampled up to and including the cycle in which its response is sampled,
+and the engine never has more than 64 outstanding. It ignores the hit bit of
+a destination response.
 
 3.6 Quadrant commands
 ---------------------
@@ -272,11 +275,21 @@ status malformed. No line of it is copied.
 
 The tag pipeline takes one lookup a cycle, and each line needs two, so pages
 whose source lines hit copy one line every two cycles (500 lines in 1,000
-cycles). Without contention, a source hit is on ``quad{q}_rd_cmd`` 5 cycles
-after its tag response: the response is sampled at edge *n* and the command
-at edge *n* + 5. Read data sampled at edge *m* is on ``quad{q}_wr_data`` with
-its write command, sampled at edge *m* + 4 at the earliest. The bounds are 6
-cycles for each.
+cycles) up to a tag latency of 61 cycles (section 6.1). Beyond it the 64
+outstanding lookups of section 3.5 limit the rate.
+
+A path is without contention when no other access of its lane's quadrant
+port or staging SRAMs falls in the cycles of the path, as in one descriptor
+of hits at a fixed tag latency. Without contention, a source hit is on
+``quad{q}_rd_cmd`` 5 cycles after its tag response: the response is sampled
+at edge *n* and the command at edge *n* + 5. Read data sampled at edge *m* is
+on ``quad{q}_wr_data`` with its write command, sampled at edge *m* + 4 at the
+earliest. The bounds are 6 cycles for each.
+
+No delay is specified for the return of a request or fill credit, for a
+completion after the last line of its descriptor, for a descriptor's first
+lookup after its request, or for a memory read after its source response.
+Their timing is free within the ordering rules of section 5.
 
 4.6 Errors
 ----------
@@ -385,20 +398,23 @@ whether they are descriptors, configuration packets or malformed packets.
 The tag pipeline must meet the following rules.
 
 * It accepts a lookup in every cycle, and returns exactly one response for
-  each lookup, in issue order, after any latency of 1 cycle or more.
+  each lookup, in issue order, after any latency of 1 cycle or more. A
+  response sampled *L* edges after the edge that sampled its lookup has a
+  latency of *L* cycles.
 * A destination lookup allocates the line if it is absent and returns its
   location, so that a later source lookup of the line hits.
 * Holds are counted. Each response that returns a location without error
   adds one hold on that location, and each read or write command of the
   engine to the location, when it reaches the quadrant port, removes one. A
   location with holds is never evicted or given to another line. The engine
-  accesses every location returned to it without error exactly once.
+  accesses every location returned to it without error exactly once, unless
+  a reset drops its line (section 7).
 * Responses to lookups issued before a reset are discarded by the tag
   pipeline, which is reset with the engine, and reset clears every hold.
   Because the engine's quadrant commands stay live until its lanes enter
   reset (section 7), the slice clears its holds at edge 3 after the edge that
   first samples ``rst_n`` low, not earlier. Until then it evicts no held
-  location, and commands in cycles 1 to 3 remove holds as usual.
+  location, and commands in cycles 0 to 3 remove holds as usual.
 
 6.2 Mesh stop
 -------------
@@ -431,24 +447,29 @@ effect in stages. Let edge 0 be the first edge that samples ``rst_n`` low.
 
 * Every register of the engine is in reset from edge 3.
 * Every ``_valid`` output, and every credit output, is low from cycle 4.
-* The mesh and tag outputs of cycles 1 to 3 carry no meaning, because the
+* The mesh and tag outputs of cycles 0 to 3 carry no meaning, because the
   mesh stop and the tag pipeline are reset with the engine. Quadrant
   commands in those cycles count, as section 6.1 states.
 * A reset clears every queue, table, tracker entry, credit counter and
   configuration register. In-flight descriptors are dropped without
   completion, and quadrant read data of reads issued before the reset is
   ignored.
+* A destination line that a dropped descriptor's lookup allocated in the
+  slice, and that the engine did not write, keeps the contents that the
+  slice gave it at allocation.
 
 Let edge 0 now be the first edge that samples ``rst_n`` high after a reset.
 
 * The engine drives no transfer and no credit pulse before cycle 5. Its
-  first credit pulses, 4 on ``mesh_req_credit`` and 8 on
-  ``mesh_fill_credit``, one a cycle, start in cycle 5.
+  initial credits, 4 pulses on ``mesh_req_credit`` and 8 on
+  ``mesh_fill_credit``, are returned one in every cycle on each port from
+  cycle 5 until all are sent.
 * The partners, which are reset with the engine, send no transfer and no
   credit pulse before cycle 4, and must accept the engine's credit pulses
   from cycle 5.
-* A request, fill beat, tag response or credit pulse presented in cycle 4 or
-  later is taken.
+* The engine drops every request, fill beat, tag response and credit pulse
+  presented from cycle 0 of the reset to cycle 3 after its release, and
+  takes those presented in cycle 4 or later.
 
 The engine has one clock and one reset, so no reset of a part of it alone
 exists.

@@ -48,11 +48,10 @@ count by half.
 The number of tracker entries in a lane, ``TRACKER_ENTRIES``, moves the
 lane's size more than anything else, because each entry carries two line
 addresses, two locations and a row of the dependency matrix. It is planned at
-32 and accepted from 24 to 48. It is set after the first synthesis to the
+32 and accepted from 24 to 48. It was set after the first synthesis to the
 value that brings the lane nearest 26,000 cells. Fewer entries hide less miss
-latency (section 4.3). The measured lane cell count, and the value of
-``TRACKER_ENTRIES`` chosen from it, will be entered here at the first
-synthesis.
+latency (section 4.3). The first synthesis (run R01) gave 25,628 lane cells at
+32 entries, the nearest of the sizes tried, so ``TRACKER_ENTRIES`` is 32.
 
 2. Spine pipeline
 =================
@@ -89,18 +88,20 @@ a destination lookup, one lookup a cycle. The lookup id is the index of the
 lookup table entry, which records the slot, the line index and the kind until
 the response returns.
 
-The walker stops issuing in the cases given in the following table. It
-resumes in the cycle after the condition clears.
+The walker stops issuing in the cases given in the following table. The
+last column gives the edge at which the tag pipeline samples the next
+lookup, with edge *n* the edge at which the spine registers the event that
+clears the condition.
 
-==================== ============== ==================================
-Condition            Lookups held   Cleared by
-==================== ============== ==================================
-lookup table full    both kinds     a tag response (64 are
+==================== ============== ================================== ============
+Condition            Lookups held   Cleared by                         Next lookup
+==================== ============== ================================== ============
+lookup table full    both kinds     a tag response (64 are             *n* + 3
                                     outstanding)
-no entry credit      source only    ``retire_valid`` from the line's
+no entry credit      source only    ``retire_valid`` from the line's   *n* + 3
                                     lane
-no descriptor        both kinds     a descriptor taken into a slot
-==================== ============== ==================================
+no descriptor        both kinds     a descriptor taken into a slot     *n* + 2
+==================== ============== ================================== ============
 
 A source lookup takes one tracker entry credit of its line's lane, so the
 line always finds a free entry when its response arrives. A destination
@@ -351,8 +352,10 @@ The latency is 4 cycles.
 Each line needs two lookups and the tag pipeline takes one lookup a cycle, so
 pages whose source lines hit copy one line every two cycles, which is 500
 lines in 1,000 cycles. The rate is reached only if the walker never stops.
-Its 64 outstanding lookups cover a tag latency of up to 64 cycles, and section
-2.2 removes the bubble between descriptors.
+Its 64 outstanding lookups cover a tag latency of up to 61 cycles, because
+the next lookup after a full table is sampled 3 cycles after the response
+that frees it (section 2.2). Section 2.2 also removes the bubble between
+descriptors.
 
 Lines are spread evenly over the lanes, so each lane receives one line every
 8 cycles. A hit uses its quadrant port for a read and a write and blocks one
@@ -380,6 +383,9 @@ Figure                          Derived    Limit      Measurement
 ``tag_hit_to_read_cycles``      5          ≤ 6        section 4.1, without contention
 ``read_data_to_write_cycles``   4          ≤ 6        section 4.2, without contention
 =============================== ========== ========== =============================================
+
+Both latencies are measured without contention, as defined in Bajada-PCE
+interface and behaviour, section 4.5.
 
 5. Clocking, reset and test
 ===========================
