@@ -219,6 +219,23 @@ if {[info exists ::env(FLAT_SESSION)]} {
         report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
         report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
         report_parasitic_annotation >> $report
+
+        # Scan enable to the SE pins of flops and clock gates
+        if {$mode eq "shift"} {
+            foreach {check side} {setup max hold min} {
+                set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+                set pins 0
+                foreach path $paths {
+                    if {[string match */SE [get_full_name [$path pin]]]} { incr pins }
+                }
+                if {!$pins} { error "no $check path from scan_en to an SE pin" }
+                puts $result [format "enable_%s_ps %.2f" $check [expr {[get_property [lindex $paths 0] slack] * 1.0}]]
+                puts $result "enable_${check}_pins $pins"
+            }
+            report_checks -from [get_ports scan_en] -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+            report_checks -from [get_ports scan_en] -path_delay min -fields {slew cap fanout} -digits 1 >> $report
+        }
         puts $result "seconds [expr {[clock seconds] - $start}]"
         if {[regexp {VmHWM:\s+(\d+)} [exec cat /proc/[pid]/status] -> peak]} {
             puts $result [format "memory_gb %.1f" [expr {$peak / 1048576.0}]]
@@ -281,7 +298,7 @@ foreach corner $corners {
             foreach line [split [string trimright [read $input] "\n"] "\n"] {
                 if {[regexp {^(fault|error) (.*)$} $line -> kind text]} {
                     lappend faults $text
-                } elseif {[regexp {^(cells|unannotated|partial|seconds|memory_gb|(setup|hold)_(wns_ps|tns_ps|violations)) (-?[0-9.]+)$} $line -> key]} {
+                } elseif {[regexp {^(cells|unannotated|partial|seconds|memory_gb|(setup|hold)_(wns_ps|tns_ps|violations)|enable_(setup|hold)_(ps|pins)) (-?[0-9.]+)$} $line -> key]} {
                     dict set figures $key [lindex $line 1]
                 } elseif {$line ne "done"} {
                     lappend faults "unparsed line '$line'"
@@ -322,6 +339,14 @@ foreach row $rows {
         $cells $seconds $memory_gb [expr {$ok ? "PASS" : "FAIL"}]]
 }
 puts "slack in ps; worst paths in $out_dir/flat_MODE_CORNER.rpt"
+foreach row $rows {
+    lassign $row mode corner ok figures faults
+    if {[dict exists $figures enable_setup_ps] && [dict exists $figures enable_hold_ps]} {
+        puts [format "scan_en in %s at %s: setup %s ps over %s SE pins, hold %s ps over %s SE pins" $mode $corner \
+            [dict get $figures enable_setup_ps] [dict get $figures enable_setup_pins] \
+            [dict get $figures enable_hold_ps] [dict get $figures enable_hold_pins]]
+    }
+}
 puts ""
 foreach fault $source_faults {
     puts [format "FAIL %-16s %s" lane_sources $fault]
