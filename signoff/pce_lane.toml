@@ -6,6 +6,11 @@
 include = "signoff/pce_lane.limits.toml"
 design  = "designs/pce_lane.json"
 
+# With shift mode timed in full, the timing audit of each mode ran past the
+# stock hour while the block's build shared the machine (R29), so every
+# tool gets twice its stock time.
+patience = 2
+
 [files]
 synth = "build/pce_lane/1_synth.v"
 odb   = "build/pce_lane/6_final.odb"
