@@ -120,9 +120,9 @@ R2   The interface stated the final       minor     The rule now names every acc
      which a source error in a failed
      descriptor contradicts.
 R3   The spine's registers balanced to    serious   The spine's mean is matched to the       ``scripts/flat_clocks.tcl`` and
-     the lanes' mean at SS arrive 17 ps             lanes' at FF and lies about 18 ps late   ``scripts/flat_timing.tcl``, run R07:
-     early at FF, because the lane trunk            at SS, inside the skew limits            skew 73.8 ps in the spine and 83.5 ps
-     slows less from FF to SS than the              (specification, section 5.1).            across pass, lane-to-spine hold
+     the lanes' mean at SS arrive 17 ps             lanes' over SS and FF. The offset        ``scripts/flat_timing.tcl``, run R07:
+     early at FF, because the lane trunk            left at each corner is measured          skew 73.8 ps in the spine and 83.5 ps
+     slows less from FF to SS than the              (integration notes, section 2.4).        across pass, lane-to-spine hold
      spine tree, and 1,820 quadrant                                                          -14.9 ps at FF is open
      inputs then miss hold.
 R4   The lane's spine-facing line inputs  serious   The lane's hold budget on its            the lane's whole sign-off and flat

@@ -133,14 +133,35 @@ other port.
 ------------------------------------------
 
 The minimum input delay of the ``spine`` group (section 2.3) is the hold
-budget of the lane, 30 ps. It is the earliest time after the mean clock
-arrival at which a new value can reach a spine-facing input pin. The spine
-promises the minimum clock-to-output of its register at FF plus the
-minimum delay of the hop to the lane pin, which the block's hold repair
-sets. The clock-to-output of ``SDFHx1_ASAP7_75t_L`` at FF is at least
-26.8 ps at the lightest load and input slew of its table, or 25.5 ps with
-the 5% early derate, so the hop itself carries the rest. The lane must
-meet hold inside the budget; no lane has yet been signed off on 30 ps.
+budget of the lane, 30 ps. It is the earliest time after the lane's mean
+clock arrival at which a new value can reach a spine-facing input pin. The
+spine promises its register's clock arrival, plus the minimum
+clock-to-output of that register at FF, plus the minimum delay of the hop
+to the lane pin, which the block's hold repair sets. The clock-to-output of
+``SDFHx1_ASAP7_75t_L`` at FF is at least 26.8 ps at the lightest load and
+input slew of its table, or 25.5 ps with the 5% early derate.
+
+The block tree matches the spine's mean register arrival to the lanes'
+mean taken over SS and FF, and the lanes' tree slows less from FF to SS
+than the spine's, so the two means differ at each corner. The offsets of
+the spine's mean against the lanes' are given in the following table, from
+the block's tree stage of R29 on placement parasitics.
+
+====== ===============================
+Corner Spine mean minus lanes' mean
+====== ===============================
+SS     +20.4 ps
+TT     +2.1 ps
+FF     -10.6 ps
+====== ===============================
+
+FF is the corner that binds. There the spine's registers clock 10.6 ps
+before the lanes', so each hop must carry at least 30 - 25.5 + 10.6 =
+15.1 ps of its own, not the 4.5 ps that the register alone would leave.
+The block's hold repair keeps that delay, as described below, and flat
+timing checks it on the real layout. The lanes of R26 and R29 pass their
+whole sign-off on this budget. Every other place in these notes and in the
+specification that names the offset refers to this table.
 
 The budget was 20 ps up to release 1.2. The lane of R18 met hold at FF on
 its line inputs with about 1 ps, and their setup at SS with about 1 ps,
@@ -157,13 +178,13 @@ The spine guarantees the budget as follows.
 * Every spine-to-lane signal leaves a spine register (Bajada-PCE
   specification, section 6.1), so its earliest arrival at the lane pin is
   made of the clock-to-output of that register and the hop alone.
-* The block tree places the mean register arrival of the spine on that of
-  the lanes at FF (Bajada-PCE specification, section 5.1). At SS the spine
-  is about 25 ps later than the lanes (R07), which adds to the hold margin
-  there.
-* The block repairs hold to 12 ps on every hop into a lane input and to
-  19 ps on every hop from a lane output, as read on the lane's views,
-  because flat timing of R21 read those hops up to 9.8 ps and 16.4 ps worse.
+* The spine's mean register arrival lies 10.6 ps before the lanes' at FF
+  and 20.4 ps after it at SS (table above).
+* The block repairs hold on its lane's views to 12 ps on every hop into
+  the north lanes' inputs, 20 ps into the south lanes' inputs and 19 ps on
+  every hop from a lane output, because flat timing read those hops worse
+  than the views (R21: up to 9.8 ps and 16.4 ps; R28: up to 10.3 ps on
+  the south lanes' line inputs).
 * Flat hold timing across both levels at SS, TT and FF checks each path on
   the real layout (``scripts/flat_timing.tcl``).
 
@@ -321,8 +342,9 @@ pins. There one buffer drives the north pair and one the south pair,
 each through a buffer half way, so that the two 95 um branches keep their
 delay apart from how they are routed. The
 spine registers hang on a tree of their own, delayed at its root so that
-their mean arrival meets that of the lanes at FF (Bajada-PCE specification,
-section 5.1). The flat arrivals of R22 at SS, from the clock port driven by
+their mean arrival meets that of the lanes over SS and FF (Bajada-PCE
+specification, section 5.1). The offset left at each corner is given in
+section 2.4. The flat arrivals of R22 at SS, from the clock port driven by
 ``BUFx2_ASAP7_75t_R``, are given in the following table.
 
 =========== ============= ============ ========== ==========

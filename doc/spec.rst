@@ -449,8 +449,10 @@ spine's registers hang from a tree built like the lane's, from branches and
 16-flop leaves of ``BUFx4f`` to ``BUFx16f`` under a ``BUFx12f`` trunk, which
 is delayed at its root until the spine's mean arrival lies on the lanes'
 mean register arrival, taken as the mean of the SS and FF figures. The
-lanes' tree still grows 1.57 times from FF to SS against the spine's 1.71,
-so the spine is about 17 ps late at SS and 6 ps early at FF (R10).
+lanes' tree grows less from FF to SS than the spine's, so the spine is late
+at SS and early at FF. The measured offsets, and the hop delay that they
+ask of the lanes' hold budget, are given in Bajada-PCE integration notes,
+section 2.4.
 
 5.2 Reset
 ---------

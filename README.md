@@ -410,10 +410,13 @@ read at -1.3 ps and better on the lane's views, and it passes setup
   clock OCV.
 - The block's functional false paths on the scan ports are full, and its
   flow repairs their hold in a session of its own.
-- The functional mode holds the scan enable constant, so no repair of the
-  flow looks at its nets after placement. The tree stage builds the
-  enable's tree and repairs its slew with the case lifted; in R20, before
-  that repair, eight top buffers on the port buffer read 1.13 ns of slew.
+- The functional mode holds the scan enable constant, so only the tree
+  stage of each level repairs the enable's hold, in a shift-mode session
+  on placement parasitics (12 ps of margin in the lane, 8 ps in the spine).
+  No later stage looks at those paths, and sign-off and flat timing are
+  their only check after routing. The tree stage also builds the enable's
+  tree and repairs its slew with the case lifted; in R20, before that
+  repair, eight top buffers on the port buffer read 1.13 ns of slew.
 - The swap stages judge each corner alone and never move a cell back, so
   a swap for hold at FF can only be answered at SS by swapping other
   cells. The lane's line-source inputs keep about 1 ps at SS and at FF
@@ -437,10 +440,12 @@ read at -1.3 ps and better on the lane's views, and it passes setup
   370 markers after 33 iterations; with a tenth, R28's fell to 2 in 40.
   The markers that outlast the ECO stage sit in the 0.1 um M3 gap between
   the via pads of a VSS and a VDD strap in the spine column (R28).
-- The second global route with a tenth held back takes long spine nets
-  round the band, and 111 pins ended over their slew limit at SS after
-  extraction (R28). The swap stage's driver swaps mend only a few of them,
-  and no later stage resizes or buffers a net.
+- The route stage's design repair splits nets of more than 40 loads, and
+  it drove four such nets with `BUFx2_ASAP7_75t_R`, whose 40 loads put
+  185 pins over the slew limit at SS after extraction (R29). The swap
+  stage's slew step mended all of them with the drivers' LVT and SLVT
+  twins. No stage after the route sizes a driver up or buffers a net, so
+  a net that its twin cannot mend stays over the limit.
 - The mesh and tag inputs are repaired for hold to the constraints' own
   margin, with none of the 8 ps that the block keeps elsewhere, so their
   hold after routing rests on the route stage's second repair and the swap
@@ -542,7 +547,8 @@ read at -1.3 ps and better on the lane's views, and it passes setup
   again would need them measured again. Flat timing is the check: in R22
   the hop into `u_lane2/u_rx.line_valid_q` keeps +0.5 ps at FF.
 - The staging SRAM has a typical view only, so every figure on its paths is
-  an estimate.
+  an estimate. Its delays are derated by 10% in place of 5%, and its setup
+  and hold times by 10% as well.
 - The bench checks the generation bit of a memory read only where it knows
   every allocation of that tracker entry since the last reset. A line that
   hits or has a source error takes an entry that no port shows, because the
