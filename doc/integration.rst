@@ -14,12 +14,15 @@ parasitics and its constraints for each mode. Function, packet formats and
 ordering rules are given in Bajada-PCE specification and Bajada-PCE
 interface and behaviour, and are not repeated here.
 
-Both levels pass sign-off. The lane's outline and pin
-groups in section 2 come from run R16, whose routed lane R18 finished with
-its swap stage without moving a pin, and the placement of its four
-instances from the block's floorplan on that lane. The block's ports,
-clock figures and drops in section 3 and the known limitations in section 4
-come from run R22, the block assembled from the lane of R18. Every figure
+The lane's outline and pin groups in section 2 come from run R16, whose
+routed lane R18 finished with its swap stage without moving a pin, and the
+placement of its four instances from the block's floorplan on that lane.
+The floorplans of both levels are unchanged since. The spine's clock
+offset (section 2.4), the block's clock arrivals (section 3.3) and the scan
+enable's timing (section 3.6) come from run R29, the layout of the current
+files. The block's ports, its drops and the known limitations come from
+run R22, the block of release 1.2. The README gives the sign-off state of
+each layout. Every figure
 on a path through a staging SRAM rests on the typical-only view of the
 SRAM and is an estimate.
 
@@ -144,20 +147,24 @@ input slew of its table, or 25.5 ps with the 5% early derate.
 The block tree matches the spine's mean register arrival to the lanes'
 mean taken over SS and FF, and the lanes' tree slows less from FF to SS
 than the spine's, so the two means differ at each corner. The offsets of
-the spine's mean against the lanes' are given in the following table, from
-the block's tree stage of R29 on placement parasitics.
+the spine's mean against the lanes' are given in the following table for
+the layout of R29, from the block's tree stage on placement parasitics and
+from the flat clock arrivals of the routed block with extracted
+parasitics.
 
-====== ===============================
-Corner Spine mean minus lanes' mean
-====== ===============================
-SS     +20.4 ps
-TT     +2.1 ps
-FF     -10.6 ps
-====== ===============================
+====== ======================== ======================== ========================
+Corner Tree stage, all lanes    Flat, all lanes          Flat, ``u_lane0``
+====== ======================== ======================== ========================
+SS     +20.4 ps                 +12.3 ps                 +9.4 ps
+TT     +2.1 ps                  +1.2 ps                  -1.1 ps
+FF     -10.6 ps                 -6.2 ps                  -8.2 ps
+====== ======================== ======================== ========================
 
-FF is the corner that binds. There the spine's registers clock 10.6 ps
-before the lanes', so each hop must carry at least 30 - 25.5 + 10.6 =
-15.1 ps of its own, not the 4.5 ps that the register alone would leave.
+FF is the corner that binds. There the spine's registers clock up to
+8.2 ps before the latest lane's mean on the routed block, and 10.6 ps
+before on placement parasitics, so each hop must carry 12.7 to 15.1 ps of
+its own (30 - 25.5 + 8.2 and + 10.6), not the 4.5 ps that the register
+alone would leave.
 The block's hold repair keeps that delay, as described below, and flat
 timing checks it on the real layout. The lanes of R26 and R29 pass their
 whole sign-off on this budget. Every other place in these notes and in the
@@ -178,8 +185,8 @@ The spine guarantees the budget as follows.
 * Every spine-to-lane signal leaves a spine register (Bajada-PCE
   specification, section 6.1), so its earliest arrival at the lane pin is
   made of the clock-to-output of that register and the hop alone.
-* The spine's mean register arrival lies 10.6 ps before the lanes' at FF
-  and 20.4 ps after it at SS (table above).
+* The spine's mean register arrival lies up to 10.6 ps before the lanes'
+  at FF and up to 20.4 ps after it at SS (table above).
 * The block repairs hold on its lane's views to 12 ps on every hop into
   the north lanes' inputs, 20 ps into the south lanes' inputs and 19 ps on
   every hop from a lane output, because flat timing read those hops worse
@@ -344,27 +351,26 @@ delay apart from how they are routed. The
 spine registers hang on a tree of their own, delayed at its root so that
 their mean arrival meets that of the lanes over SS and FF (Bajada-PCE
 specification, section 5.1). The offset left at each corner is given in
-section 2.4. The flat arrivals of R22 at SS, from the clock port driven by
+section 2.4. The flat arrivals of R29 at SS, from the clock port driven by
 ``BUFx2_ASAP7_75t_R``, are given in the following table.
 
 =========== ============= ============ ========== ==========
 Sinks       Earliest (ps) Latest (ps)  Mean (ps)  Skew (ps)
 =========== ============= ============ ========== ==========
-``u_lane0`` 411.7         491.6        450.7      79.9
-``u_lane1`` 411.4         491.3        450.4      79.9
-``u_lane2`` 403.1         483.0        442.1      79.9
-``u_lane3`` 402.8         482.7        441.8      79.9
-spine       426.2         479.5        456.8      53.2
-block       402.8         491.6                   88.8
+``u_lane0`` 409.5         484.9        450.5      75.4
+``u_lane1`` 408.8         484.2        449.8      75.4
+``u_lane2`` 404.3         479.7        445.3      75.4
+``u_lane3`` 404.0         479.4        444.9      75.4
+spine       435.6         485.4        459.9      49.8
+block       404.0         485.4                   81.5
 =========== ============= ============ ========== ==========
 
 The insertion delay of the block, from the port to its latest clock pin, is
-therefore 491.6 ps at SS. The north lanes arrive 8.6 ps after the south
-lanes at SS (2.4 ps in R21, whose tree was the same before it was routed
-again). The skew across the block is 64.1 ps at TT and 60.8 ps at FF. The
-mean flop arrival of the spine is 340.1 ps at TT and 274.3 ps at FF. The
-two staging SRAM clock pins of each lane arrive 13.3 ps before and 3.8 ps
-after the mean of its lane at SS.
+therefore 485.4 ps at SS. The north lanes arrive 5.2 ps after the south
+lanes at SS. The skew across the block is 65.2 ps at TT and 59.6 ps at FF.
+The mean flop arrival of the spine is 342.6 ps at TT and 276.8 ps at FF.
+The two staging SRAM clock pins of each lane arrive 6.1 ps before and
+0.9 ps after the mean of its lane at SS.
 
 3.4 Reset
 ---------
@@ -434,15 +440,17 @@ shift mode              ``scan_en`` at 1, ``clk`` at 5 ns (200 MHz)
 ======================= ===============================================================
 
 In shift mode every clock gate is open and every flop is clocked. Its
-constraints time every port at 2.0 ns with a minimum of 0 (section 3.2),
-with the uncertainty and derates of functional mode. The scan ports are
+constraints hold no pin constant and time every port at 2.0 ns with a
+minimum of 0 (section 3.2), with the uncertainty and derates of functional
+mode, so ``scan_en`` is timed to the SE pin of every flop and clock gate. The scan ports are
 valid in shift mode only. In functional mode ``scan_en`` must be
 held at 0, ``scan_in`` is ignored and ``scan_out`` carries no information,
 so the scan paths are false there. The chains of the north lanes run about
-300 um from the south edge. ``scan_en`` reaches its 6,435 pins in the spine
-and at the lane pins through a tree of clustered buffers under one root,
-and in flat shift timing of R22 it meets its 2.0 ns budget with 1.57 ns to
-spare at SS.
+300 um from the south edge. ``scan_en`` reaches its 34,603 SE pins, 6,431
+in the spine and 7,043 in each lane, through a tree of clustered buffers
+under one root in the spine and a tree of the lane's own behind each lane
+pin. In flat shift timing of R29 these paths meet the 2.0 ns budget with
+811.6 ps to spare at SS and hold with 183.3 ps at FF.
 
 3.7 Power grid
 --------------
@@ -488,7 +496,8 @@ integration. None of them is an open item of sign-off.
 Item              Limitation                                    Effect                                        Run
 ================= ============================================= ============================================= =====
 SRAM view         the staging SRAM has a typical view only,     every figure on an SRAM path or clock pin is  all
-                  used at every corner and derated by 10% in    an estimate, and so are power and IR drop
+                  used at every corner, with its delays and     an estimate, and so are power and IR drop
+                  its setup and hold times derated by 10% in
                   place of 5%
 swapped cells     81 lane cells and 188 block cells were moved  the netlists hold RVT, LVT and one SLVT cell  R18, R22
                   between threshold twins on the routed wires   in places that synthesis did not choose

@@ -108,3 +108,80 @@ The final stage's report reads setup +2.1 ps at SS, hold +1.2 ps at FF,
 no slew violation and no router marker, at 87.56% utilization with the
 lanes counted whole. The hold cells of the spine take 4.03% of its area
 (2,933 cells) and those of the whole block 6.42%.
+
+4. Sign-off and own checks
+==========================
+
+``make signoff`` ended with MAKE SIGNOFF FAIL, 9 of its 11 steps passed.
+The lane's whole sign-off gave SIGNOFF FAIL with 23 checks passed, slack
+(36 of 36 items), electrical, DRC, LVS, IR drop and routing among them.
+Its four timing audit checks stopped at the tool's one-hour limit, with
+the functional SS audit at 1,468 of its 1,525 ports, while the block's
+route stage and a trial global route shared the machine, and its record
+check then lacked three figures::
+
+    ERROR sdc          0 of 1 items passed, 3941 s
+            error run: openroad had not finished after 60 minutes
+    FAIL  record       13 of 14 items passed, 0 s
+            fail measured: 3 recorded figures were not measured: excepted_endpoints, exceptions, timed_endpoints
+
+The lane's configuration now gives every tool twice its stock time (commit
+7a39b28). The block's whole sign-off gave SIGNOFF FAIL with 24 checks
+passed. Its electrical, slack and routing checks failed only because
+their pending rows from R28 had nothing left to hold::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row pce:electrical: remove the row
+    FAIL  levels       0 of 1 items passed
+            fail pce_lane: no run of its own has judged this GDS
+    FAIL  record       14 of 17 items passed
+            fail exceptions: 3, recorded as 4 (within 0.02)
+            fail power_mw: 10.916, recorded as 92.06 (within 1.84)
+            fail timed_endpoints: 43825, recorded as 37479 (within 750)
+
+The levels check and the block's power both read the lane's own run,
+whose folder a second lane run had emptied when the block's check reached
+them, so the block's IR drop of this run counts no lane power. The shift
+mode's new paths raise the timed endpoints and take out one exception,
+so both levels need their figures recorded again.
+
+The project's own checks, in the same run::
+
+    PASS  cell shares, lane        hold cells 6.92%, 1 SLVT cell of 35,247
+    PASS  clock report, lane       insertion 230.8 ps, skew 75.4 ps at SS
+    PASS  scan shift, lane and block, four-state check, final layout
+    PASS  cell shares, block       spine 4.03%, block 6.42%, 6 SLVT cells of 173,092
+    PASS  flat clocks              insertion 485.4 ps at SS; skew 75.4 ps (lane),
+                                   49.8 ps (spine), 81.5 ps (block)
+    FAIL  flat timing              hold -0.18 ps at FF, both modes, one endpoint
+
+Flat timing, with the scan enable's figures that it now gives::
+
+    func   SS  setup    2.12  hold  8.75        shift  SS  setup   811.60  hold  8.75
+    func   TT  setup  146.30  hold  4.15        shift  TT  setup 1,294.35  hold  4.15
+    func   FF  setup  213.43  hold -0.18        shift  FF  setup 1,571.46  hold -0.18
+    scan_en in shift at SS: setup 811.60 ps over 34603 SE pins, hold 275.88 ps over 34603 SE pins
+    scan_en in shift at FF: setup 1571.46 ps over 34603 SE pins, hold 183.29 ps over 34603 SE pins
+
+The one miss is ``quad0_rd_data[335]`` into
+``u_lane0/u_stage.capture_data[335]``. The input delay counts from the
+flat mean register arrival (258.0 ps at FF), and this register clocks at
+296.0 ps, so the path's 51.7 ps of port buffer, two lane delay cells and
+input buffer fall 0.18 ps short. The same path into ``u_lane1`` holds
++0.8 ps. Every hop between the spine and a lane passes, those into the
+south lanes included.
+
+5. Not done
+===========
+
+* The lane's whole sign-off was started again with ``--record`` after
+  the block's checks. Its result, and the block's run after it, are not in
+  this record.
+* No fix of the flat quadrant-input miss was tried. The lane's own
+  quadrant budget is the same 0 ps minimum, and its sign-off passes, so
+  the difference lies in the flat reference and the lane's clock arrival
+  at that register.
+* The block's IR drop was not measured with its lanes' power.
+* The route stage's fanout split picks the weakest buffer for its new
+  nets. Only the swap stage's twins mended their slew.
+* No ``--release`` run, hand-off or tag was made on R29.

@@ -56,6 +56,10 @@ R27    pce        detailed route   -1.3 (GR)    -1.3         -0.2   0         59
 R28a   pce        detailed route   -11.3 (GR)   -24.7        +0.1   0         3,911 -                  r28
 R28    pce        ECO              +8.3 (GR)    0.0          -9.6   0         3     -                  r28
 R28    pce        sign-off         +3.4         0.0          -1.3   0         1     (87.6%)            r28
+R29    pce_lane   sign-off         +2.2         0.0          +1.7   0         0     (50.6%)            r29
+R29    pce        global route     +1.8 (GR)    0.0          -5.3   0         -     -                  r29
+R29    pce        sign-off         +2.1         0.0          +1.2   0         0     (87.6%)            r29
+R29    flat       flat timing      +2.1         0.0          -0.2   -         -     -                  r29
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
@@ -86,9 +90,13 @@ ended: R27.t on a copy of the flow, R27 in the clean clone. R28a and R28
 give the second global route too, R28a with the detailed router's count
 when it was stopped and R28 with the ECO stage's count after its first
 round; R28's second row is its whole sign-off, whose DRC count is the
-router check's one marker. The block's TNS of R07 is the flow's
+router check's one marker. R29's lane row is its whole sign-off in ``make signoff``, whose four timing
+audit checks ran out of time, and its block rows the second global route
+of the route stage and the block's whole sign-off, whose slack,
+electrical and routing checks failed only on the pending rows that they
+no longer needed. The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
-``pce_lane_route.png`` (R26.2, M4 to M6) and ``pce_route.png`` (R28, M4 to
+``pce_lane_route.png`` (R29, M4 to M6) and ``pce_route.png`` (R29, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by the same script
 from the placed databases.
