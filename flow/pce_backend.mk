@@ -43,7 +43,7 @@ endef
 pce_openroad = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) \
     openroad -no_init -no_splash -exit -threads $(if $(2),$(2),$(PCE_THREADS)) $(1)
 
-.PHONY: pce-cts pce-route pce-eco pce-swap pce-final pce-views-final
+.PHONY: pce-cts pce-route pce-eco pce-swap pce-hold pce-final pce-views-final
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -88,9 +88,20 @@ pce-swap: pce-eco
 	    $(call pce_swap,repair,SS) && $(call pce_swap,repair,FF) && $(call pce_swap,repair,TT) && \
 	    $(call pce_swap,write,SS))
 
-pce-final: pce-swap
+# Hops into the lanes that hold at FF with less than the flat timing's
+# shortfall get a delay cell on the routed block. Selection, the setup
+# guard and the insertion each run at one corner in a session of its own.
+pce_hold = LEVEL=pce BUILD_DIR=$(PCE_DIR) FLOW_HOME=$(PCE_FLOW_HOME) HOLD_STEP=$(1) \
+    openroad -no_init -no_splash -exit -threads $(PCE_THREADS) flow/pce_hold_eco.tcl
+
+pce-hold: pce-swap
+	$(call pce_stage,hold,$(PCE_DIR)/5_hold.odb,\
+	    $(PCE_DIR)/5_swap.odb flow/pce_hold_eco.tcl $(PCE_COMMON),\
+	    $(call pce_hold,extract) && $(call pce_hold,select) && $(call pce_hold,guard) && $(call pce_hold,insert))
+
+pce-final: pce-hold
 	$(call pce_stage,final,$(PCE_DIR)/6_final.odb $(PCE_DIR)/6_final.gds $(PCE_DIR)/6_final.v $(PCE_DIR)/6_final.spef,\
-	    $(PCE_DIR)/5_swap.odb $(PCE_DIR)/reports/5_eco_drc.rpt flow/pce_finish.tcl $(LANE_GDS) $(PCE_COMMON),\
+	    $(PCE_DIR)/5_hold.odb $(PCE_DIR)/reports/5_eco_drc.rpt flow/pce_finish.tcl $(LANE_GDS) $(PCE_COMMON),\
 	    $(call pce_openroad,flow/pce_finish.tcl))
 
 # Each corner in its own session.

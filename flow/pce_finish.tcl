@@ -9,7 +9,7 @@ source [file dirname [info script]]/common.tcl
 # Load, slow and fast corners
 # ----------------------------------------------------------------------------
 
-read_db $build_dir/5_swap.odb
+read_db $build_dir/5_hold.odb
 define_corners slow fast
 set flavours [kit_flavours [db_cell_names]]
 source $platform_dir/liberty_suppressions.tcl
