@@ -144,6 +144,9 @@ foreach line $chosen {
     incr index
 }
 log_line "delay cells added: [llength $added]"
+set stream [open $build_dir/reports/hold_buffers_hold.txt w]
+foreach cell $added { puts $stream [$cell getName] }
+close $stream
 if {![llength $added]} {
     file copy -force $build_dir/5_swap.odb $build_dir/5_hold.odb
     log_line "no thin hop, database unchanged"
