@@ -111,7 +111,12 @@ if {$step eq "guard"} {
 # ----------------------------------------------------------------------------
 
 # Each cell is created at its hop's driver and drives the lane pin alone,
-# and only the new cells are legalized.
+# and only the new cells are legalized. The incremental global route
+# starts first, because it routes only the nets that change after it.
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
+global_route -start_incremental -allow_congestion
+
 set db [ord::get_db]
 set master [$db findMaster $delay_master]
 if {$master eq "NULL"} { error "$delay_master is not in the database" }
@@ -152,10 +157,6 @@ if {![llength $added]} {
     log_line "no thin hop, database unchanged"
     exit
 }
-
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M5-$max_route_layer
-set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.10
-global_route -start_incremental -allow_congestion
 
 set locked {}
 foreach inst [$block getInsts] {
