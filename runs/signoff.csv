@@ -17,15 +17,15 @@ pce,wire_length_um,377489
 pce_lane,bench_hit_lines_per_kcycle,500
 pce_lane,bench_read_data_to_write_cycles,4
 pce_lane,bench_tag_hit_to_read_cycles,5
-pce_lane,cell_area_um2,5425.22
-pce_lane,core_area_um2,17088.3
-pce_lane,die_area_um2,17389
+pce_lane,cell_area_um2,5440.99
+pce_lane,core_area_um2,17053.4
+pce_lane,die_area_um2,17353.7
 pce_lane,excepted_endpoints,32
-pce_lane,exceptions,4
-pce_lane,hold_slack_ns,0.000648
+pce_lane,exceptions,3
+pce_lane,hold_slack_ns,0.001663
 pce_lane,period_ns,0.889
-pce_lane,power_mw,20.2456
-pce_lane,setup_slack_ns,0.002013
-pce_lane,synth_cells,25638
-pce_lane,timed_endpoints,30322
-pce_lane,wire_length_um,306576
+pce_lane,power_mw,20.4223
+pce_lane,setup_slack_ns,0.00215
+pce_lane,synth_cells,25603
+pce_lane,timed_endpoints,37265
+pce_lane,wire_length_um,305918
