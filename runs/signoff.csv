@@ -2,18 +2,18 @@ name,figure,value
 pce,bench_hit_lines_per_kcycle,500
 pce,bench_read_data_to_write_cycles,4
 pce,bench_tag_hit_to_read_cycles,5
-pce,cell_area_um2,4633.42
-pce,core_area_um2,85011.2
-pce,die_area_um2,85665.8
+pce,cell_area_um2,4628.13
+pce,core_area_um2,84850
+pce,die_area_um2,85503.9
 pce,excepted_endpoints,160
-pce,exceptions,4
-pce,hold_slack_ns,0.00108
+pce,exceptions,3
+pce,hold_slack_ns,0.001166
 pce,period_ns,0.889
-pce,power_mw,92.0604
-pce,setup_slack_ns,0.009238
+pce,power_mw,92.6184
+pce,setup_slack_ns,0.00212
 pce,synth_cells,21732
-pce,timed_endpoints,37479
-pce,wire_length_um,377489
+pce,timed_endpoints,43825
+pce,wire_length_um,378206
 pce_lane,bench_hit_lines_per_kcycle,500
 pce_lane,bench_read_data_to_write_cycles,4
 pce_lane,bench_tag_hit_to_read_cycles,5
