@@ -19,9 +19,11 @@ routed lane R18 finished with its swap stage without moving a pin, and the
 placement of its four instances from the block's floorplan on that lane.
 The floorplans of both levels are unchanged since. The spine's clock
 offset (section 2.4), the block's clock arrivals (section 3.3) and the scan
-enable's timing (section 3.6) come from run R29, the layout of the current
-files. The block's ports, its drops and the known limitations come from
-run R22, the block of release 1.2. The README gives the sign-off state of
+enable's timing (section 3.6) come from run R29, and the drops and known
+limitations from runs R29 and R30. R30 is the block of R29 with delay
+cells added on the routed block, which left its clock tree as it was, and
+is the layout of the current files. The block's ports come from run R22,
+the block of release 1.2, whose floorplan the current block keeps. The README gives the sign-off state of
 each layout. Every figure
 on a path through a staging SRAM rests on the typical-only view of the
 SRAM and is an estimate.
@@ -483,8 +485,8 @@ given in the following table, at 0.7 V. Each staging SRAM is counted as
 ====== ============ ======================= ======================= =====
 Level  Share        ``VDD``                 ``VSS``                 Run
 ====== ============ ======================= ======================= =====
-lane   0.5%         0.26% (1.80 mV)         0.24% (1.65 mV)         R18
-top    2.0%         1.16% (8.15 mV)         0.73% (5.11 mV)         R22
+lane   0.5%         0.27% (1.87 mV)         0.27% (1.88 mV)         R29
+top    2.0%         1.28% (8.97 mV)         0.86% (6.05 mV)         R30
 ====== ============ ======================= ======================= =====
 
 4. Known limitations
@@ -500,8 +502,8 @@ SRAM view         the staging SRAM has a typical view only,     every figure on 
                   used at every corner, with its delays and     an estimate, and so are power and IR drop
                   its setup and hold times derated by 10% in
                   place of 5%
-swapped cells     81 lane cells and 188 block cells were moved  the netlists hold RVT, LVT and one SLVT cell  R18, R22
-                  between threshold twins on the routed wires   in places that synthesis did not choose
+swapped cells     2 lane cells and 157 block cells were moved   the netlists hold RVT, LVT and a few SLVT     R29, R30
+                  between threshold twins on the routed wires   cells in places that synthesis did not choose
 budget reference  port budgets count from a reference register  each lane input pays about 23 ps of OCV at FF R06
                   that shares little of the capturing           (estimate) that the budgets do not show
                   register's clock path

@@ -60,6 +60,9 @@ R29    pce_lane   sign-off         +2.2         0.0          +1.7   0         0 
 R29    pce        global route     +1.8 (GR)    0.0          -5.3   0         -     -                  r29
 R29    pce        sign-off         +2.1         0.0          +1.2   0         0     (87.6%)            r29
 R29    flat       flat timing      +2.1         0.0          -0.2   -         -     -                  r29
+R30    pce        hold stage       -            -            +22.6  -         0     -                  r30
+R30    pce        sign-off         +2.1         0.0          +1.2   0         0     (87.6%)            r30
+R30    flat       flat timing      +2.1         0.0          +1.2   -         -     -                  r30
 ====== ========== ================ ============ ============ ====== ========= ===== ================== =======
 
 The area column gives the standard-cell, tap and macro area over the core
@@ -94,9 +97,11 @@ router check's one marker. R29's lane row is its whole sign-off in ``make signof
 audit checks ran out of time, and its block rows the second global route
 of the route stage and the block's whole sign-off, whose slack,
 electrical and routing checks failed only on the pending rows that they
-no longer needed. The block's TNS of R07 is the flow's
+no longer needed. R30's hold-stage row is the stage's own reading of
+the 151 hops that it changed, at FF on extracted parasitics, and its
+sign-off row the block's whole run with ``--record``. The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
-``pce_lane_route.png`` (R29, M4 to M6) and ``pce_route.png`` (R29, M4 to
+``pce_lane_route.png`` (R29, M4 to M6) and ``pce_route.png`` (R30, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and
 ``pce_lane_place.png`` and ``pce_place.png``, drawn by the same script
 from the placed databases.

@@ -231,9 +231,11 @@ something, and each has a record in runs/.
   south lanes') rest on the differences between the block on the lane's
   views and flat timing that R21 and R28 showed. Their cause inside the
   lane's timing view was not traced, and a lane built again needs them
-  measured again. Flat timing is the check: in R29 every hop passes, and
-  the one flat miss is a quadrant input of `u_lane0` (-0.18 ps at FF),
-  whose register clocks 38.0 ps after the budget's reference.
+  measured again. After routing, the block's hold stage gives every hop
+  into a lane that holds less than 14 ps at FF one delay cell (151 in
+  R30), because flat timing of R29 read such hops up to 9.9 ps worse than
+  the block did. Flat timing is the check: in R30 the worst hop into a
+  lane holds +3.81 ps at FF.
 - The staging SRAM has a typical view only, so every figure on its paths is
   an estimate. Its delays are derated by 10% in place of 5%, and its setup
   and hold times by 10% as well.
@@ -408,5 +410,5 @@ Other targets: `make bench`, `make model`, `make xcheck`, `make place-lane`,
 `make place-pce`, `make pce_lane-swap`, `make pce_lane-hold` and `make
 pce_lane-views-final` (lane to its threshold swaps, its hold stage, GDS and
 views), `make pce-eco`, `make
-pce-swap`, `make pce-final` and `make pce-views-final` (block to its ECO,
-threshold swaps, GDS and views).
+pce-swap`, `make pce-hold`, `make pce-final` and `make pce-views-final`
+(block to its ECO, threshold swaps, hold stage, GDS and views).
