@@ -95,10 +95,41 @@ checks passed. The run ended SIGNOFF FAIL only because the clocks and
 record checks found nothing under their pending rows, which were then
 taken out. The block's whole run with ``--record`` passed 27 checks, with
 the lane's power counted, and failed only levels, because that lane run
-did not say PASS. ``make signoff`` then ran every check again on these
-files.
+did not say PASS.
 
-4. Not checked
+4. Release runs and ``make signoff``
+====================================
+
+``make signoff`` then ran in the clone where both layouts were built, and
+found every stage up to date by content. Its first run overlapped the
+block's ``--release`` run, and the kernel's out-of-memory killer ended the
+block's whole sign-off step after 388 s (``python3`` at 10 GB), so that
+run gave MAKE SIGNOFF FAIL with 10 of 11 steps passed. The same command
+alone on the machine, on the same design files, passed every step. The results
+are given in the following table.
+
+======================================== ================================= =======
+Run                                      Result                            Time
+======================================== ================================= =======
+lane, ``--release``                      SIGNOFF PASS, 28 checks passed    4,711 s
+block, ``--release``                     SIGNOFF PASS, 29 checks passed    2,105 s
+``make signoff``, beside ``--release``   10 of 11 steps, block step killed 2.0 h
+``make signoff``, alone                  MAKE SIGNOFF PASS, 11 of 11 steps 1.7 h
+======================================== ================================= =======
+
+From the second ``make signoff``::
+
+    PASS signoff_pce_lane     exit   0    3466 s
+    PASS signoff_pce          exit   0    1647 s
+    PASS flat_timing          exit   0    2419 s
+    PASS flat_clocks          exit   0    1135 s
+    11 passed, 0 failed
+    MAKE SIGNOFF PASS
+
+Flat timing read the same figures there as in section 3. No ``make
+signoff`` from a clean checkout has been run on these files.
+
+5. Not checked
 ==============
 
 The shortfall of the lane's fast view against flat timing is measured, not

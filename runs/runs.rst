@@ -99,7 +99,8 @@ of the route stage and the block's whole sign-off, whose slack,
 electrical and routing checks failed only on the pending rows that they
 no longer needed. R30's hold-stage row is the stage's own reading of
 the 151 hops that it changed, at FF on extracted parasitics, and its
-sign-off row the block's whole run with ``--record``. The block's TNS of R07 is the flow's
+sign-off row the block's whole run with ``--record``, whose figures
+``--release`` and ``make signoff`` on the same files read again. The block's TNS of R07 is the flow's
 own final report, the rest of its row sign-off's. The layout pictures are
 ``pce_lane_route.png`` (R29, M4 to M6) and ``pce_route.png`` (R30, M4 to
 M8), drawn from the GDS by ``scripts/layout_png.py`` with ``--layers``, and
