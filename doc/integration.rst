@@ -168,9 +168,8 @@ before on placement parasitics, so each hop must carry 12.7 to 15.1 ps of
 its own (30 - 25.5 + 8.2 and + 10.6), not the 4.5 ps that the register
 alone would leave.
 The block's hold repair keeps that delay, as described below, and flat
-timing checks it on the real layout. The lane of R26 passed its whole
-sign-off on this budget, and the lane of R29 passes sign-off's slack check
-on it. Every other place in these notes and in the
+timing checks it on the real layout. The lanes of R26 and R29 passed their
+whole sign-off on this budget. Every other place in these notes and in the
 specification that names the offset refers to this table.
 
 The budget was 20 ps up to release 1.2. The lane of R18 met hold at FF on

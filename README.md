@@ -9,64 +9,69 @@ top-level logic and four mirrored instances of the hardened lane partition
 `pce_lane`, one for each data-array quadrant, with two 64 x 256 staging SRAMs
 in each lane.
 
-![Routed block of R29 with its four lanes, M4 to M8](runs/pce_route.png)
+![Routed block of R30 with its four lanes, M4 to M8](runs/pce_route.png)
 
-The design is not signed off on this commit. Both levels were built from
-synthesis by `make signoff` in a clean clone of this commit's files (run
-R29, runs/r29_rebuild_fill_scan_enable.rst). The block passes electrical,
-slack, routing, DRC, LVS, the clock checks and every other check of its
-whole sign-off that judges the layout, and the lane passes every such
-check of its own. That `make signoff` still ended with MAKE SIGNOFF FAIL,
-for three reasons:
+The current layout is run R30, the lane of R29 with the block of R29 and
+the delay cells of the block's hold stage
+(runs/r30_block_lane_hop_hold.rst). Its sign-off on this commit's files
+is given in the following table.
 
-* the lane's four timing audit checks (sdc, exceptions, clocks,
-  constrained) ran past the tool's stock hour beside the block's build,
-  so the lane now gives every tool twice that time;
-* the recorded figures of runs/signoff.csv no longer fit, because shift
-  mode now times 43,825 endpoints at the block instead of 37,479, and the
-  block's run read its lanes' power from a lane run that was not there;
-* flat timing misses hold at FF by 0.18 ps on one quadrant input,
-  `quad0_rd_data[335]` into `u_lane0/u_stage.capture_data[335]`, in both
-  modes.
+| Run | Result |
+|---|---|
+| `signoff run`, whole, `pce_lane` | SIGNOFF PASS, 28 checks passed |
+| `signoff run`, whole, `pce` | SIGNOFF PASS, 29 checks passed |
+| `signoff run --release`, `pce_lane` | SIGNOFF PASS, 28 checks passed |
+| `signoff run --release`, `pce` | SIGNOFF PASS, 29 checks passed |
+| `make signoff` | MAKE SIGNOFF PASS, 11 of 11 steps passed |
 
-`signoff/pending` lists what is open. Release 1.2 (tag `v1.2`) was the
-last signed-off release, on the lane of R18 and the block of R22, built
-incrementally on older RTL and constraints.
+The two whole runs are those of `make signoff`, whose other steps are flat
+timing, the flat clock report, the final-layout check, the cell shares,
+the lane's clock report, the scan shift of both routed levels and the
+four-state check. `signoff/pending` is empty, because no check misses.
+
+That `make signoff` ran in the clone where these layouts were built, and
+found every stage of both levels up to date by content, so it built
+nothing. R29's `make signoff` had built both levels there from synthesis,
+and `make pce-hold` and `make pce-final` then built the block's hold and
+final stages. The project signs the design off on one `make signoff` that
+builds every level from a clean checkout and passes at every level. That
+run has not been made on these files, so the design is not signed off by
+the project's rule, although every check passes on the layout of R30. The
+block's tree stage does not repeat exactly (see Known weaknesses), so such
+a run would build and judge a layout of its own.
 
 ## Targets and results
 
 The targets of the specification are given against the measured results
-of R29 in the following table. Lane figures come from its whole sign-off
-and own checks in `make signoff`, block and flat figures from the block's
-whole sign-off, flat timing and flat clock report of the same run, unless
-the row names another run. Figures that rest on the SRAM's typical-only
+of the current layout in the following table. Lane figures come from the
+lane's whole sign-off and own checks (R29), block and flat figures from
+the block's whole sign-off, flat timing and flat clock report (R30), all
+in the `make signoff` above. Figures that rest on the SRAM's typical-only
 view are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, all-hit pages | at least 500 lines per 1,000 cycles | 500 | bench `test=workload`, R29 |
-| Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R29 |
-| Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R29 |
+| Throughput, all-hit pages | at least 500 lines per 1,000 cycles | 500 | bench `test=workload`, R30 |
+| Tag hit to quadrant read command | at most 6 cycles | 5 | bench `test=latency`, R30 |
+| Quadrant read data to write-out | at most 6 cycles | 4 | bench `test=latency`, R30 |
 | Lane size | about 26,000 cells (planned 25,628) | 25,603 synthesized, 35,247 placed and routed | R29 |
-| Spine size | about 16,000 cells (planned 21,700) | 21,732 synthesized | R29 |
+| Spine size | about 16,000 cells (planned 21,700) | 21,732 synthesized | R30 |
 | Setup, lane, SS, 5% OCV, extracted | 0 ps | +2.2 ps | R29 |
-| Hold, lane, func and shift, worst corner | 0 ps | +1.7 ps | R29 |
-| Setup and hold, block (lanes by their views) | 0 ps | setup +2.1 ps at SS; hold +1.2 ps | R29 |
-| Flat timing across both levels | 0 ps | setup +2.1 ps (func) and +811.6 ps (shift) at SS; hold +8.8 / +4.2 / **-0.2** ps at SS / TT / FF in both modes | R29 |
-| Scan enable to every SE pin, flat, shift | 2.0 ns budget | 34,603 pins; setup +811.6 ps at SS, hold +183.3 ps at FF | R29 |
-| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 230.8 ps (own clock report); block 485.4 ps, port to the latest pin (flat, SS) | R29 |
-| Skew | 80 ps in a partition, 100 ps across | flat at SS: 75.4 ps in each lane, 49.8 ps in the spine, 81.5 ps across | R29 |
-| Clock-pin slew at TT (sign-off's limit) | 60 ps | lane 41.5 ps; block 43.4 ps (swap stages' own reading) | R29 |
-| Hold buffers | under 8% of standard-cell area | lane 6.92%, spine 4.03%, whole block 6.42% | R29 |
-| SLVT share | at most 32% of cells | lane 1 of 35,247 cells; block 6 of 173,092 | R29 |
+| Hold, lane, func and shift, worst corner | 0 ps | +1.7 ps at FF | R29 |
+| Setup and hold, block (lanes by their views) | 0 ps | setup +2.1 ps at SS; hold +1.2 ps at FF | R30 |
+| Flat timing across both levels | 0 ps | setup +2.1 ps (func) and +811.6 ps (shift) at SS; hold +8.7 / +4.2 / +1.2 ps at SS / TT / FF in both modes | R30 |
+| Scan enable to every SE pin, flat, shift | 2.0 ns budget | 34,603 pins; setup +811.6 ps at SS, hold +183.3 ps at FF | R30 |
+| Insertion delay | at most 595 ps (300 ps inside the lane) | lane 230.8 ps (own clock report); block 485.4 ps, port to the latest pin (flat, SS) | R29, R30 |
+| Skew | 80 ps in a partition, 100 ps across | flat at SS: 75.4 ps in each lane, 49.8 ps in the spine, 81.5 ps across | R30 |
+| Clock-pin slew at TT | 60 ps | lane 38.3 ps; block 43.4 ps (sign-off's clock check) | R29, R30 |
+| Hold buffers | under 8% of standard-cell area | lane 6.92%, spine 4.21%, whole block 6.45% | R29, R30 |
+| SLVT share | at most 32% of cells | lane 1 of 35,247 cells; block 6 of 173,243 | R29, R30 |
 | Lane utilization | 52% | 50.63% routed | R29 |
-| Top channels | at most 12 um | 3.99 to 4.13 um | R29 |
-| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.26% VDD, 0.24% VSS; block 1.16% VDD, 0.73% VSS | R18, R22 |
-| Scan chains | at most 500 flops, every chain shifts | 434 in a lane, 397 in the spine; all 80 chains of the routed block shift | R29 |
-| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,354 um2; block 85,504 um2 | R29 |
-| Routing | clean | lane and block: no router marker; rule deck on the merged layouts clean | R29 |
-
-The drops of R29 are not given: its block run counted no lane power.
+| Top channels | at most 12 um | 3.99 to 4.13 um | R30 |
+| Static IR drop | 2.5% per rail (0.5% lane, 2.0% top) | lane 0.27% VDD, 0.27% VSS; block 1.28% VDD, 0.86% VSS, with the lanes' power | R29, R30 |
+| Scan chains | at most 500 flops, every chain shifts | 434 in a lane, 397 in the spine; all 80 chains of the routed block shift | R29, R30 |
+| Outline | lane at most 17,600 um2, block at most 86,500 um2 | lane 17,354 um2; block 85,504 um2 | R29, R30 |
+| Routing | clean | lane and block: no router marker; rule deck on the merged layouts clean | R29, R30 |
 
 ## Status
 
@@ -83,10 +88,12 @@ layouts before it:
   nets of more than 40 loads, and keeps 20 ps of hold margin on the hops
   into the south lanes.
 
-R28's misses on the block, 98 pins over the slew limit, hold -1.3 ps on a
-hop into `u_lane2` and one router marker, are gone in R29, and flat hold
-into the south lanes passes. runs/runs.rst lists every run that decided
-something, and each has a record in runs/.
+R30 is the block of R29 after the block's hold stage, which gives
+every hop into a lane that holds less than 14 ps at FF on the routed block
+one delay cell (151 in R30).
+
+runs/runs.rst lists every run that decided something, and each has a
+record in runs/.
 
 ## Known weaknesses
 
@@ -261,13 +268,11 @@ databases as they stand. Every file is copied from the stage that made it,
 except the shift-mode views and SDCs, which `flow/handoff_views.tcl` writes
 in one session per corner. The block's lane is compared by content with the
 list that the block's final stage writes, and the hand-off stops if they
-differ. No hand-off has been collected from R29. The hand-off of R22 (the
-block of R22 and the lane of R18) was collected by `make handoff-views` from the databases of those runs. Every
+differ. The hand-off of R30 (the block of R30 and the lane of R29) was
+collected by `make handoff-views` from the databases of those runs. Every
 view was written, and the clock-arrival step passed (FLAT CLOCKS PASS).
-Its summary is `runs/clock_arrivals.rst`. `make handoff` in a clean clone
-of release 1.2, with R18's lane copied into its build folder, built the
-block from synthesis and wrote every file, with clock arrival tables equal
-byte for byte to these (R23). The files are given in the following table.
+Its summary is `runs/clock_arrivals.rst`. `make handoff` from a clean
+checkout has not been run on these files. The files are given in the following table.
 
 | File | Use |
 |---|---|
@@ -289,51 +294,26 @@ The partition abstract, its budgets and the integration notes are in
 
 ## Release
 
-Release 1.2 is the commit tagged `v1.2`, with the lane of R18 and the block
-of R22 (runs/r18_lane_threshold_swaps.rst,
-runs/r22_block_notch_walls_flat_hold.rst). `signoff run --release`
-was run on both levels on this commit's files and databases
-(`build/signoff/pce_lane.release12`, `build/signoff/pce.release12`), with
-these results:
+Release 1.3 is the commit tagged `v1.3`, with the lane of R29 and the
+block of R30. `signoff run --release` was run on both levels on its files
+and databases (`build/signoff/pce_lane.release13`,
+`build/signoff/pce.release13`), with the results in the table at the top
+of this file: SIGNOFF PASS on each level, with nothing open. The hand-off
+of the release is the one described above. It is not signed off by the
+project's rule, for the reason given at the top.
 
-| Level | Result of `--release` | Open |
-|---|---|---|
-| `pce_lane` | SIGNOFF PASS, 29 checks passed | none |
-| `pce` | SIGNOFF PASS, 30 checks passed | none |
+Alone on the machine, a `make signoff` from a clean checkout should take
+about five hours. R29's took about 4.5 hours after synthesis (the lane's
+stages 2.3 hours, the block's 1.5 hours beside the lane's checks, and the
+block's checks 40 minutes side by side), and the block's hold, final and
+view stages took 23 minutes in R30.
 
-`signoff/pending` is empty, and flat timing, the flat clock report and the
-project's own checks pass on the same layouts
-(runs/r22_block_notch_walls_flat_hold.rst). `make signoff` in this
-checkout, with every stage of both levels up to date on this release's
-files, gave MAKE SIGNOFF PASS with 11 of 11 steps passed: both whole
-sign-off runs, flat timing, the flat clock report, the final-layout check,
-the cell shares, the lane's clock report, the scan shift of both routed
-levels and the four-state check.
-
-`make signoff` from a clean clone of release 1.2 was run in R23
-(runs/r23_rebuild_release12.rst). It built the lane from synthesis to its
-views in 10,875 s, beside a second build, and the lane's whole sign-off on
-that layout gave SIGNOFF FAIL on slack (hold -4.7 ps at FF on 28 line
-inputs, setup -0.6 ps at SS on one). The run was stopped in the block's
-tree stage, so its own sign-off steps never ran, and release 1.2 is not
-reproduced from a clean clone. In a second clean clone holding R18's lane,
-the block's stages gave R22 again exactly, in 70 minutes, and `make
-handoff` gave the recorded clock arrivals. Alone on the machine, a clean
-`make signoff` should take about six hours: the lane about 2.5, the block
-about 1.2 and the sign-off steps about 1.8 (their time in this checkout's
-`make signoff`). `make signoff` now runs the lane's checks beside the
-block's build and the block's checks side by side, which by those check
-times takes about 80 minutes off; no full run has been timed that way.
-
-No release has been made since. The layout of R29, on this commit's RTL,
-constraints and flow, is the candidate for the next one. Its `make signoff`
-in a clean clone took about 4.5 hours after synthesis, alone on the
-machine: the lane's stages 2.3 hours, the block's 1.5 hours beside the
-lane's checks, and the block's checks 40 minutes side by side. Before a
-release the lane's and the block's whole runs must be repeated, with
-`--record` in a run of its own where the figures have moved, the flat
-hold miss must be closed, and `signoff run --release` and `make handoff`
-must follow.
+Release 1.2 is the commit tagged `v1.2`, with the lane of R18 and the
+block of R22. Its `--release` runs gave SIGNOFF PASS on both levels, and
+`make signoff` in its checkout, with every stage up to date, passed 11 of
+11 steps. The lane built again from synthesis in a clean clone of it
+missed hold at FF by 4.7 ps (R23), so release 1.2 is not reproduced from a
+clean checkout.
 
 Release 1.1 is the commit tagged `v1.1`, with the lane of R18 and the
 block of R21. Its `--release` runs gave SIGNOFF PASS on the lane and
