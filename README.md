@@ -295,10 +295,11 @@ The partition abstract, its budgets and the integration notes are in
 ## Release
 
 Release 1.3 is the commit tagged `v1.3`, with the lane of R29 and the
-block of R30. `signoff run --release` was run on both levels on its files
-and databases (`build/signoff/pce_lane.release13`,
-`build/signoff/pce.release13`), with the results in the table at the top
-of this file: SIGNOFF PASS on each level, with nothing open. The hand-off
+block of R30. Its design files are those of commit 0e3992c, and the
+commits after that change documents only. `signoff run --release` was
+run on both levels on those files and the databases
+(`build/signoff/pce_lane.release13`, `build/signoff/pce.release13`), with
+the results in the table at the top of this file: SIGNOFF PASS on each level, with nothing open. The hand-off
 of the release is the one described above. It is not signed off by the
 project's rule, for the reason given at the top.
 
